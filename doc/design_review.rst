@@ -1,0 +1,133 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings, fixes and covering tests
+.. ============================================================================
+
+=======================================
+CPR port tracker design review
+=======================================
+
+1. Findings
+===========
+
+The plan was reviewed before any design work by reviewers who had no part in it and read only
+the requirements and the plan. Each finding was shown with a failing case. A second review of
+the loop algorithm added R2-1 to R2-3. Bench tests are testbench runs selected with
+``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
+in runs/. A finding stays open until its test or run exists and passes. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 26 18 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - East-west buses crossing a full-height loop column had only vertical M7 above it. The 466 um
+       detour missed the cycle by about 30 ps.
+     - Loop partition as a band between two rows of lane groups, buses on M6 over the lane groups,
+       far groups' stage-2 and stage-7 registers in the centre channel.
+     - top global route with the partition abstracts, SS setup of stages 2 to 3 and 6 to 7 (runs/)
+     - not run
+   * - DR-2
+     - serious
+     - The pilot seed lived only in the loop partition, and every pilot reference at the top was
+       wrong.
+     - Registered ``desc_`` output with the seed read at the load.
+     - dr2_seeds
+     - not run
+   * - DR-3
+     - serious
+     - The valid bit sat in the ring-written descriptor. Stored state was never used, or a first
+       burst loaded unwritten rows.
+     - 256-bit state-valid register, set by the write-back and by STATE_VALID.
+     - dr3_state
+     - not run
+   * - DR-4
+     - serious
+     - A lock half a turn away gives zero phase error, and every soft symbol came out negated.
+       Pilots in flight reported a slip again.
+     - Complex pilot correlation, quadrant judged against the phase the pilot beat used.
+     - dr4_quadrant, check_algorithm.py
+     - not run
+   * - DR-5
+     - serious
+     - Group gradients summed in different frames turned the update by 48 degrees at 500 MHz of
+       offset.
+     - Each lane de-rotates its sample by the group phase for the gradient.
+     - dr5_offsets, check_algorithm.py
+     - not run
+   * - DR-6
+     - serious
+     - Start times on the port's own counter had no shared reference, and a core reset alone shifted
+       later bursts by 16 symbols.
+     - Delay counted from acceptance, with lead, order and gap rules and dropped grants counted.
+     - dr6_grants, resets
+     - not run
+   * - DR-7
+     - serious
+     - Rounding toward zero needs a sign-dependent constant, and adding the select in the ECO puts
+       about 120 ps on a cycle-7 path.
+     - Sign-selected pair registered at load in the base. The ECO changes only the pair.
+     - dr7_rounding, ECO cycle-7 timing, cell count and equivalence with bit 2 at 0 (runs/)
+     - not run
+   * - DR-8
+     - serious
+     - Ring and core copies of a register disagreed after one reset alone.
+     - The core copy is the only one, status 2 while the core is in reset.
+     - dr8_registers, resets, ring_traffic +ringresets
+     - not run
+   * - DR-9
+     - minor
+     - An SRAM clocked every cycle takes about 3.9 mW against the 2 mW counted for IR.
+     - Each SRAM is clocked only in its access cycles.
+     - SRAM instance power and loop IR (runs/)
+     - not run
+   * - DR-10
+     - minor
+     - SRAM C could not hold three state fields, and a shorter stored phase is rounded at each
+       write-back.
+     - SRAM C holds acc and F, the frequency word is F[31:16].
+     - dr10_carry
+     - not run
+   * - DR-11
+     - minor
+     - At 90,000 cells a lane group the sizing rule picks LANES = 3 and 16.8 GBd, though the level
+       would fit.
+     - No change. The plan's size is the target, and a lower LANES is a listed miss.
+     - trial cell counts per LANES (runs/)
+     - not run
+   * - R2-1
+     - serious
+     - The update ``h + mu grad`` moves the taps along the gradient of the squared error, so they
+       diverge from the first pilots on.
+     - ``h - mu grad``.
+     - review2, check_algorithm.py
+     - not run
+   * - R2-2
+     - serious
+     - A correction from one pilot beat turned both polarizations when one pilot was disturbed or X
+       and Y disagreed.
+     - Four consecutive pilot beats with one nonzero quadrant in both polarizations.
+     - review2, check_algorithm.py
+     - not run
+   * - R2-3
+     - serious
+     - Before the unwrap acted, pilots a quarter turn away pulled good taps toward the rotated
+       solution.
+     - Discard the gradient of a pilot beat whose pilots show one nonzero quadrant in both.
+     - review2, check_algorithm.py
+     - not run
+
+2. Status
+=========
+
+None of the tests or runs above has been run at this revision. The sustained workload
+(``+case=workload``) measures the throughput and gives the activity for DR-9. Every bench test
+compares all outputs with the reference model in every cycle.

@@ -1,0 +1,738 @@
+.. ============================================================================
+.. specification.rst
+.. Port tracker specification, floorplan and clocking
+.. ============================================================================
+
+=======================================
+CPR port tracker specification
+=======================================
+
+1. Design
+=========
+
+The CPR port tracker is the pilot-aided carrier-phase and polarization tracker of one 200G
+coherent PON OLT receive port. It takes 16 dual-polarization symbols per cycle from the
+equalizer on its west side at 1.4 GHz (22.4 GBd), removes the polarization mixing and the
+carrier phase of the burst in flight, and hands soft symbols tagged with their ONU to the
+demapper on its east side. Bursts come from up to 256 ONUs in 16QAM or 64QAM. Each
+polarization carries a QPSK pilot every 32 symbols.
+
+Each lane group passes its four symbols through a 2x2 one-tap complex butterfly whose taps
+already carry the group's carrier phase. It slices the result and forms the phase error, the
+pilot correlation and the LMS gradient. The loop partition sums these over the 16 lanes,
+runs a second-order phase loop, a pilot-referenced quadrant unwrap and an LMS tap update,
+rotates the taps by each group's phase and sends them back. The tracking state of every ONU
+is kept in SRAM between its bursts. The top turns grants into bursts, generates the pilot
+pattern, aligns the lanes, assembles the output and carries the register ring.
+
+Every symbol leaves 9 cycles after it enters, in the lane it entered. An error measured on
+one beat is applied to the taps and phase of the beat that enters the butterfly 14 cycles
+later. The ports, the register map and the behaviour seen at them are specified in the
+interface document (doc/interface.rst).
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, which every level, constraint file and limits file names in the
+same way.
+
+==========  ===========================  ======================================
+Clock       Period                       Use
+==========  ===========================  ======================================
+clk         0.714 ns (1.4 GHz)           core logic of every level
+ring_clk    4.0 ns (250 MHz)             register ring, asynchronous to clk
+==========  ===========================  ======================================
+
+Two modes are timed. In ``func`` the clocks run at the periods above with ``scan_en`` low.
+In ``shift`` both clocks run at 10 ns with ``scan_en`` high.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the top pins. Each passes a
+two-flop reset synchronizer (``cpr_reset_sync``, asynchronous assert, synchronous release)
+in its own clock domain and then one top register. That register drives the reset port of
+every partition and a second top register. Each partition registers its reset port once. At
+every level the internal reset is therefore two registers behind the synchronizer, and all
+levels enter and leave reset in the same cycle.
+
+With a(t) the value of the ``rst_n`` pin during cycle t, the internal core reset is active
+during cycle t exactly when a(t-2), a(t-3) or a(t-4) is 0. A pin pulse of L cycles keeps the
+internal reset active for L+2 cycles, from two cycles after the pin falls to four cycles
+after its last low cycle. The ring reset follows the same rule in ``ring_clk`` cycles.
+
+The minimum pulse lengths are given below. The interface document (section 7) gives the
+reasons and the behaviour at every port.
+
+============  ================================================
+Reset         Minimum time low
+============  ================================================
+rst_n         32 clk cycles and 5 ring_clk periods
+ring_rst_n    5 ring_clk periods
+============  ================================================
+
+Control state (valid flags, state machines, counters, handshakes and configuration that
+gates behaviour) takes a synchronous clear from its level's internal reset, because no ASAP7
+scan flop has an asynchronous clear. Data registers (samples, taps, accumulators, the row
+staging register) and the SRAM contents carry no reset. Only ``cpr_reset_sync`` has an
+asynchronous clear.
+
+2.3 Clock-domain crossings
+--------------------------
+
+Signals cross between ``clk`` and ``ring_clk`` only inside the ring nodes. A node holds the
+address, data and direction of a request steady while a four-phase request and acknowledge
+pass through two-flop synchronizers (``cpr_sync``), which makes the crossing a qualified
+one. Each node also sees its level's internal core reset through a ``ring_clk``
+synchronizer, so that it can answer at once while the core is in reset.
+
+3. Partitions and units
+=======================
+
+The block has three hardened levels. The package ``cpr_pkg`` fixes ``LANES = 4`` lanes per
+group, ``GROUPS = 4`` and ``SYMBOLS = 16``, and no partition instance overrides a parameter.
+The levels and their units are listed below.
+
+===============  ===========================  ===================================================
+Level            Instances                    Units
+===============  ===========================  ===================================================
+cpr_top          1                            ingress registers, grant queue and scheduler,
+                                              pilot locator and generator, lane aligner, output
+                                              assembler, reset synchronizers, ring node (hop 0)
+cpr_lane_group   u_lane_group_0 to _3         per lane: butterfly, sample de-rotation, slicer,
+                                              error, phase error, pilot correlation, gradient.
+                                              Per group: lane sums, tap fan-out, clip counter,
+                                              ring node (hops 1 to 4)
+cpr_loop         u_loop                       16-lane reduce, quadrant unwrap, loop filter,
+                                              phase and frequency accumulators, group phases
+                                              and sine table, LMS tap update, tap rotation,
+                                              state store, descriptor store, ring node (hop 5)
+===============  ===========================  ===================================================
+
+Lane group g carries lanes 4g to 4g+3 of the symbol bus. Macros, kit cells and synchronizer
+flops appear only inside the wrappers ``cpr_sram_256x64`` (fakeram_256x64, 16.72 x 42.0 um,
+no write mask), ``cpr_sram_256x32`` (fakeram7_256x32, 8.36 x 42.0 um), ``cpr_clock_gate``
+(ICGx1_ASAP7_75t_R), ``cpr_sync`` and ``cpr_reset_sync``. Both SRAM views are typical only
+(218 ps clock to output, 50 ps setup and hold). Sign-off derates them by 10%, and every SRAM
+timing figure is an estimate.
+
+4. Pipeline
+===========
+
+4.1 West-to-east stages
+-----------------------
+
+Beat t is the 16-symbol word on ``sym_in_data`` in cycle t, and the stage k register holds
+beat t during cycle t+k. The latency is 9 cycles in every lane. The stages and their places
+are listed below. Groups 0 and 2 are the west column and groups 1 and 3 the east column.
+
+=====  ==========  ===============================  =================================
+Stage  Level       Place                            Register contents
+=====  ==========  ===============================  =================================
+1      top         ingress strip                    ``sym_in_`` capture
+2      top         ingress strip (west groups),     lane aligner (beat and pilot
+                   centre channel (east groups)     flags, pilot symbol, ONU tag)
+3      lane group  west edge                        ``lane_in_`` port register
+4      lane group  butterfly rows                   butterfly and de-rotation products
+5      lane group  butterfly rows                   butterfly output y, de-rotated xr
+6      lane group  east edge                        ``lane_out_`` port register (soft symbol)
+7      top         centre channel (west groups),    egress register
+                   egress strip (east groups)
+8      top         egress strip                     output assembler (mask, flags, ONU tag)
+9      top         east edge                        ``sym_out_`` port register
+=====  ==========  ===============================  =================================
+
+4.2 Loop cycles
+---------------
+
+Cycle 0 of a beat is the cycle in which it sits in the ``lane_in_`` port register, three
+cycles after it was on ``sym_in_data``. From here on a beat is named by its cycle 0. Beat m
+was thus on ``sym_in_data`` in cycle m-3, the first beat of a burst is beat tB and the last
+is beat tA. The state registers R of the loop are named by the cycle in which they hold a
+value. Beat m is multiplied with the tap set formed from R(m-5), and the update of beat n is
+applied in cycle n+8 to give R(n+9). Beat n+14 is the first to use it. The 14 cycles are
+laid out as follows.
+
+=====  ==========  ===================================================  =============  ======
+Cycle  Level       Work                                                 Register       Holds
+=====  ==========  ===================================================  =============  ======
+0      lane group  butterfly and de-rotation products                   stage 4        m+1
+1      lane group  butterfly sums, y and xr rounding                    stage 5        m+2
+2      lane group  slicer, reference d, error e, soft symbol            ``lane_out_``  m+3
+3      lane group  phase error, correlation and gradient products,      products       m+4
+                   carry-save over the lanes
+4      lane group  carry-propagate add                                  ``grad_``      m+5
+5      crossing    wire and buffers only                                ``gradN_``     m+6
+6      loop        reduce over the four groups                          sums           m+7
+7      loop        quadrant, discard, unwrap, P and I terms, LMS step   terms          m+8
+8      loop        acc, F, Q and tap update                             R              m+9
+9      loop        group phases, sine and cosine                        trig           m+10
+10     loop        tap rotation products                                products       m+11
+11     loop        tap rotation sums, saturation                        ``tapN_``      m+12
+12     crossing    wire and buffers only                                ``tap_``       m+13
+13     lane group  fan-out to the lane tap registers                    lane taps      m+14
+14     lane group  beat m+14 enters the butterfly with the update
+=====  ==========  ===================================================  =============  ======
+
+The work may be moved between cycles inside a partition, but never across a crossing, and no
+timing exception is placed on a loop path. Cycles 9 to 11 may start from look-ahead values
+as long as the tap set is the one formed from R(m-5).
+
+5. Number formats and lane arithmetic
+=====================================
+
+5.1 Formats
+-----------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right, ``sat_N`` clamps
+to N bits and "rounded half up by k" means ``(v + 2^(k-1)) >>> k``. The formats are listed
+below with the bound that sizes each sum. Every width holds its bound, and no sum before the
+loop filter can overflow.
+
+=====================  ====  ================  ==============================================
+Quantity               Bits  Scale             Formation and bound
+=====================  ====  ================  ==============================================
+sample x               8     1 LSB             input component
+stored tap h           16    1.0 = 16384       loop state, ``sat_16`` after each update
+rotated tap            12    1.0 = 1024        ``sat_12`` of h(c - js) rounded half up by 12
+cos, sin               10    1.0 = 256         sine table (section 6.5)
+butterfly sum v        22    exact             four 12 x 8 products, abs(v) <= 2^20 + 512
+y                      10    sample units      ``sat_10`` of v rounded half up by 10
+xr                     10    sample units      x(c - js) rounded half up by 8, abs <= 256
+d                      8     sample units      slicer level or pilot, abs <= 112
+e                      11    sample units      y - d, abs <= 624
+soft symbol            8     sample units      ``sat_8(y)``
+grad_pe                22    exact             4 lanes x 229,376 = 917,504
+grad_corr part         12    exact             one pilot lane, abs <= 1,024
+grad_g part            24    exact             4 lanes x 319,488 = 1,277,952
+PE                     24    exact             4 groups, abs <= 3,670,016
+CX, CY part            14    exact             abs <= 1,024
+G_ab part              26    exact             4 groups, abs <= 5,111,808
+Pterm, Iterm           24    PE / 2^s          rounded once with the sign-selected pair
+acc                    32    turn = 2^32       modulo 2^32, never rounded
+F                      32    acc units/symbol  modulo 2^32, never rounded
+phase word             16    turn = 2^16       acc[31:16]
+table index k          10    1024 per turn     group phase bits [15:6]
+LMS step delta         26    G units           G, or G rounded half up by mu
+=====================  ====  ================  ==============================================
+
+Rounding happens at y, xr, the rotated taps, the loop-filter terms and the LMS step.
+Saturation happens at y, the soft symbol, the rotated taps and the stored taps. The
+accumulators are double length and the terms that feed them are rounded once, as the
+reference on filter structures recommends for recursions ("Digital filter structures",
+section 3.8) and as the essay on fixed-point recursions models them ("Zero in, and not zero
+out", section "Where the rounding goes, and where the gain goes").
+
+5.2 Lane operations
+-------------------
+
+For each lane, with polarizations P in {X, Y}, the lane group computes the following, all
+for the tap set and configuration that its beat uses.
+
+* The butterfly forms ``y_X = hxx x_X + hxy x_Y`` and ``y_Y = hyx x_X + hyy x_Y`` (complex).
+  Each component is an exact sum v, rounded to y.
+* The de-rotation forms ``xr_P = x_P (c - js)``, that is ``xr_i = x_i c + x_q s`` and
+  ``xr_q = x_q c - x_i s``.
+* The slicer works on each component v of y. For 64QAM
+  ``d = 16 clamp(2(v >>> 5) + 1, -7, 7)`` gives the levels 16, 48, 80 and 112 of either
+  sign. For 16QAM ``d = 32 clamp(2(v >>> 6) + 1, -3, 3)`` gives 32 and 96 of either sign. On
+  a pilot lane d is +64 or -64 per pilot bit (bit 1 gives -64).
+* The error is ``e_P = y_P - d_P``, and the soft symbol is ``sat_8(y)``, unmasked.
+* An active non-pilot lane gives the phase error ``pe = sum over P of (y_q d_i - y_i d_q)``.
+* The active pilot lane gives the correlation ``C_i = y_i sg_i + y_q sg_q`` and
+  ``C_q = y_q sg_i - y_i sg_q`` per polarization, with sg = +1 or -1 per pilot bit.
+* A lane adds to the gradient when
+  ``gen = active and (pilot lane or (err_mode = 1 and not pilot beat))``. It then adds
+  ``e_a conj(xr_b)`` to G_ab for the pairs (a, b) = (X, X), (X, Y), (Y, X) and (Y, Y), with
+  ``re = e_i xr_i + e_q xr_q`` and ``im = e_q xr_i - e_i xr_q``.
+
+The group sums on ``grad_`` are the sums of these terms over the group's four lanes. Lanes
+that do not contribute add zero. Because xr is de-rotated by the same group phase as the
+taps, every group's gradient is in the frame of the unrotated taps and the four groups can
+be summed directly at any frequency offset.
+
+6. Loop algorithm
+=================
+
+6.1 Reduce
+----------
+
+In cycle 6 the loop partition sums the four groups: PE (24 bits), CX and CY (14 bits a
+component) and the four complex G_ab (26 bits a component). The beat flags and the quadrant
+tag of the beat are taken from group 0.
+
+6.2 Loop filter
+---------------
+
+The proportional and integral terms are formed from PE with the gain shifts sp and si of the
+burst's descriptor. Each term adds one constant of a pair, chosen by the sign of PE, and is
+shifted once.
+
+::
+
+   Pterm = (PE + (PE < 0 ? negP : posP)) >>> sp
+   Iterm = (PE + (PE < 0 ? negI : posI)) >>> si
+
+   acc(t+1) = acc + (F << 4) + (Pterm << 8) + (correct << 30)    modulo 2^32
+   F(t+1)   = F + Iterm                                          modulo 2^32
+   Q(t+1)   = Q + correct                                        modulo 4
+
+``F << 4`` advances the phase by the 16 symbols of one beat, and ``correct << 30`` is a
+quarter turn for each quadrant step of the unwrap. The constant pair for a shift s is set by
+the rounding mode below. Both pairs are registered at burst load from sp, si and the mode,
+so cycle 7 sees only a sign select between two registers.
+
+=====================================  ===============  ================  =======================
+Rounding mode                          Positive PE      Negative PE       Term is zero for
+=====================================  ===============  ================  =======================
+to nearest, ties away from zero        2^(s-1)          2^(s-1) - 1       abs(PE) <= 2^(s-1) - 1
+toward zero (LOOP_CTRL bit 2, ECO)     0                2^s - 1           abs(PE) <= 2^s - 1
+=====================================  ===============  ================  =======================
+
+At s = 0 both constants are 0 in either mode.
+
+6.3 Phase detector and loop gains
+---------------------------------
+
+With correct decisions and a residual phase error theta, each active non-pilot lane and
+polarization adds ``abs(d)^2 sin(theta)`` to PE. A beat without a pilot has 32 such
+lane-polarizations and a pilot beat has 30. For 64QAM the component levels 16, 48, 80 and
+112 have a mean square of 5,376, which makes the mean ``abs(d)^2`` 10,752. The phase
+detector gain is therefore
+
+::
+
+   Kd = 32 x 10,752 = 344,064, about 3.44e5 per radian (64QAM)
+   Kd = 32 x 10,240 = 327,680, about 3.28e5 per radian (16QAM)
+
+One unit of Pterm moves acc by 2^8 of a 2^32 turn, which is ``2 pi 2^-24 = 3.745e-7`` rad,
+once. One unit of Iterm raises F by one, which advances acc by 16 units a beat,
+``2 pi 2^-28 = 2.341e-8`` rad a beat from then on. With Kd for 64QAM the loop gains in
+radians per beat for each radian of phase error are
+
+::
+
+   Kp = Kd 2 pi 2^-(24+sp) = 0.1289 x 2^-sp
+   Ki = Kd 2 pi 2^-(28+si) = 8.053e-3 x 2^-si   (per beat, per beat)
+
+One unit of F is 22.4 GHz / 2^32 = 5.22 Hz of carrier offset, the frequency word F[31:16]
+counts in steps of 342 kHz, and F spans plus and minus 11.2 GHz.
+
+A linear model of the loop with its 14-cycle delay has the characteristic equation
+``z^13 (z - 1)^2 + Kp (z - 1) + Ki = 0``. Its roots lie inside the unit circle for sp = 1 or
+2 with si >= sp + 1, and for sp >= 3 with si >= sp. It is unstable for sp = 0 at every si.
+Descriptors should use gains inside this region.
+
+6.4 Dead band
+-------------
+
+A term is zero whenever PE lies inside its dead band. A steady phase error inside the band
+of sp gets no proportional correction, and one inside the band of si leaves F unchanged. The
+band doubles with each step of s, while the loop bandwidth halves. This is the dead-band
+effect of a rounded recursion described in the thesis on quantization law digital filters
+(section 1.5, "The Deadband Effect - Limit Cycle Oscillations"), and it widens as the loop
+corner falls further below the update rate ("Zero in, and not zero out", sections "Fed
+nothing, and not settling to nothing" and "What oversampling sells").
+
+The table gives the band of each gain setting in PE units and in milliradians of phase
+error, using Kd for a 64QAM beat without a pilot, together with the loop gains of section
+6.3. On a pilot beat the radian figures are 32/30 as large. Noise on PE spreads the band in
+practice.
+
+==  =============  =============  ==============  ==============  ==========  ==========
+s   Nearest, PE    Nearest, mrad  Toward 0, PE    Toward 0, mrad  Kp (sp=s)   Ki (si=s)
+==  =============  =============  ==============  ==============  ==========  ==========
+0   0              0              0               0               1.289e-1    8.053e-3
+1   0              0              1               0.0029          6.443e-2    4.027e-3
+2   1              0.0029         3               0.0087          3.221e-2    2.013e-3
+3   3              0.0087         7               0.0203          1.611e-2    1.007e-3
+4   7              0.0203         15              0.0436          8.053e-3    5.033e-4
+5   15             0.0436         31              0.0901          4.027e-3    2.517e-4
+6   31             0.0901         63              0.1831          2.013e-3    1.258e-4
+7   63             0.1831         127             0.3691          1.007e-3    6.292e-5
+8   127            0.3691         255             0.7411          5.033e-4    3.146e-5
+9   255            0.7411         511             1.485           2.517e-4    1.573e-5
+10  511            1.485          1,023           2.973           1.258e-4    7.865e-6
+11  1,023          2.973          2,047           5.950           6.292e-5    3.932e-6
+12  2,047          5.950          4,095           11.90           3.146e-5    1.966e-6
+13  4,095          11.90          8,191           23.81           1.573e-5    9.831e-7
+14  8,191          23.81          16,383          47.62           7.865e-6    4.915e-7
+15  16,383         47.62          32,767          95.24           3.932e-6    2.458e-7
+==  =============  =============  ==============  ==============  ==========  ==========
+
+The sine table resolves the phase in steps of 2 pi / 1024 = 6.14 mrad, which is wider than
+the band for s up to 11. At low gains the band, and not the table, limits how closely the
+loop settles. Rounding toward zero never increases the magnitude of a term, so the rounding
+alone cannot keep the integrator moving at zero error, at the price of a band twice as wide
+("Zero in, and not zero out", section "What a designer would do about it").
+
+6.5 Group phase and sine table
+------------------------------
+
+Beat m uses R(m-5). Group g takes the phase ``phi_g = acc[31:16] + 4 g F[31:16]`` (modulo
+2^16) and the table index ``k = phi_g[15:6]``. The table holds
+``QS(n) = round(256 sin(pi n / 512))`` for n = 0 to 256, rounded half away from zero and
+computed once by the table generator. The quadrants are folded as follows.
+
+=================  ==================
+Index k            SIN(k)
+=================  ==================
+0 to 255           QS(k)
+256 to 511         QS(512 - k)
+512 to 767         -QS(k - 512)
+768 to 1023        -QS(1024 - k)
+=================  ==================
+
+``COS(k) = SIN((k + 256) mod 1024)``. Each stored tap h is rotated to
+``rot_i = h_i c + h_q s`` and ``rot_q = h_q c - h_i s``, then rounded half up by 12 and
+saturated to 12 bits. The tap set to group g also carries cos, sin, the quadrant tag Q and
+the burst's modulation and error mode.
+
+6.6 Quadrant unwrap
+-------------------
+
+On a beat with valid = 1 and pilot = 1, the quadrant of each reduced correlation C (CX for
+X, CY for Y) is taken relative to the phase that the beat used, as follows.
+
+===================================  ===
+Condition                            q
+===================================  ===
+abs(C_i) >= abs(C_q), C_i >= 0       0
+abs(C_i) >= abs(C_q), C_i < 0        2
+abs(C_i) < abs(C_q), C_q > 0         1
+abs(C_i) < abs(C_q), C_q <= 0        3
+===================================  ===
+
+The update of cycle t then applies three rules.
+
+* Pilot gradient discard. If qX = qY and both are nonzero, the beat's gradient is discarded,
+  so pilots measured against an uncorrected phase do not pull the taps.
+* Effective quadrant. ``qe_P = (q_P + quad_beat - Q(t)) mod 4``, where quad_beat is the tag
+  of the tap set that the beat used. Corrections made after that beat entered the butterfly
+  are thereby not counted again.
+* Consecutive pilots. A pilot beat is consistent when qeX = qeY and both are nonzero. A
+  consistent beat with qe equal to the candidate increments the counter. A consistent beat
+  with another qe makes qe the candidate and sets the counter to 1. Any other pilot beat
+  clears the counter, and non-pilot beats leave counter and candidate unchanged. When the
+  counter would reach 4 and LOOP_CTRL unwrap_en is 1, ``correct = qe``, the counter clears
+  and CORRECTIONS counts one. With unwrap_en = 0 the counter is cleared on every pilot beat
+  and no correction is made.
+
+A first burst that locks a half turn away is thus corrected after four consistent pilot
+beats (about eight beats), and a single disturbed pilot or a disagreement between the
+polarizations never turns the phase.
+
+6.7 Tap update
+--------------
+
+The taps follow the LMS rule ``h - mu grad``. With ``mu = mu_p`` on a pilot beat and
+``mu_d`` otherwise, ``delta = G`` when mu = 0 and G rounded half up by mu otherwise. Each of
+the eight tap components becomes ``sat_16(h - delta)`` when LOOP_CTRL lms_en is 1 and the
+beat is not discarded. G is zero when no lane contributed, and the taps then hold.
+
+6.8 Pilot sequence
+------------------
+
+The top generates the pilot symbols with a 15-bit LFSR s, loaded with
+``{seed[11:0], 3'b101}`` at each burst from the descriptor's seed. One step is
+``nb = s[14] xor s[13]``, ``s = {s[13:0], nb}``, with nb as output. Each pilot position of
+the burst takes four steps, whether its lane is active or not, and its outputs b0 to b3 give
+the signs of X in-phase, X quadrature, Y in-phase and Y quadrature in that order. A 1 is -64
+and a 0 is +64.
+
+6.9 Known limit
+---------------
+
+All four lanes of a group share the group phase of its first lane. Lane j of a group
+therefore lags by j F, and once the loop settles the lanes of a group are off by (j - 1.5)
+F. The outer lanes see 0.042 rad for every 100 MHz of carrier offset. Without noise, the
+corner points of 64QAM cross a decision boundary at 0.134 rad, which is reached near 320 MHz
+of offset. For 16QAM the corner points cross at 0.295 rad, near 700 MHz. The noise margin is
+used up well before these figures.
+
+7. Bursts and state
+===================
+
+7.1 Timeline
+------------
+
+A grant accepted in cycle c with delay D and length N starts at symbol ``16c + D``. Its
+first beat is ``b0 = c + (D >> 4)`` and its last beat ``b1 = (16c + D + N - 1) >> 4``, so
+``tB = b0 + 3`` and ``tA = b1 + 3``. The events of one burst are listed below.
+
+================  =================================================================
+Cycle             Event
+================  =================================================================
+c                 grant accepted (``grant_valid`` and ``grant_ready``)
+c+1               the grant's queue entry is in use
+b0-6 = tB-9       ``burst_load`` and ``burst_onu`` in the top's ``burst_`` register
+b0-5 = tB-8       loop input register holds the request, SRAMs A, B, C and the
+                  descriptor SRAM are read at row onu, the state-valid bit is read
+b0-3 = tB-6       state registers hold the loaded state R(tB-6), rounding pairs
+                  registered, ``desc_seed`` with ``desc_valid`` on ``desc_``,
+                  first update
+b0-2 = tB-5       top ``desc_`` register holds the seed, LFSR loaded
+b0                first beat on ``sym_in_data``
+tB                first beat in cycle 0, multiplied with the set from R(tB-5)
+b0+9              first beat on ``sym_out_data``
+tA = b1+3         last beat in cycle 0, queue entry no longer in use
+tA+8              last update applied
+tA+10             SRAMs A, B, C written with R(tA+9) at row onu, state-valid set
+================  =================================================================
+
+The update runs in every cycle from tB-6 to tA+8, including cycles whose beat has no active
+lane (the phase then still advances by ``F << 4``). R holds after tA+8. When the ONU's
+state-valid bit is 0 at load, the state starts from identity taps (hxx = hyy = 16384, hxy =
+hyx = 0) and acc = F = 0. Q, the unwrap counter and the candidate start at 0 in every burst.
+
+7.2 Minimum lead
+----------------
+
+The load path fixes the last six cycles before b0. ``burst_load`` must be registered in b0-6
+so that the state is loaded at tB-6, the first beat's taps are formed from R(tB-5), and the
+seed reaches the LFSR in b0-2. The grant is in the queue from c+1 and the scheduler needs a
+further cycle to register ``burst_load``, so the path alone allows a lead of 8 cycles (128
+symbols). The minimum lead is set at 16 cycles (256 symbols), which leaves room to pipeline
+the start comparison and reduces the check to delay bits [11:8] not all zero. The 12-bit
+delay then reaches at most 255 cycles ahead.
+
+7.3 Minimum gap
+---------------
+
+The next burst's load must read the rows after the previous burst's write-back, so
+``tB - 8 > tA + 10``, which needs ``tB >= tA + 19``. The gap rule ``b0 >= L_prev + 32``
+gives ``tB >= tA + 32``, 13 cycles more than the pipeline needs. A load therefore never
+meets a write-back, and a burst of the same ONU always loads the state that the previous one
+wrote. The rule is checked with a saturating down-counter that holds the cycles left until
+the earliest legal b0, and idle periods of any length need no time base.
+
+7.4 State store
+---------------
+
+Each ONU has one 64-bit row in each of SRAMs A, B and C and one 32-bit row in the descriptor
+SRAM (layouts in the interface document, section 6). SRAM C holds the double-length acc and
+F, and nothing is rounded at write-back. The 256-bit state-valid register is in flops. The
+core reset clears it, a write-back sets the ONU's bit, and the ring sets or clears it
+through STATE_VALID. The SRAMs have no reset, and their contents are unknown until written.
+
+Each SRAM is clocked through ``cpr_clock_gate`` only in its access cycles. A ring access to
+any SRAM waits for a cycle with no load or write-back.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The loop partition is a band across the middle of the die, with the two north lane groups
+above it and the two south lane groups below it. The symbol flow runs from the ingress strip
+on the west edge to the egress strip on the east edge along the two rows of lane groups and
+never crosses the loop partition. The figures below are first estimates. The first synthesis
+replaces them, and the outlines then follow from the measured cell area at 68% utilization
+(lane group) and 62% (loop partition).
+
+==========================  =========================================================
+Item                        First estimate
+==========================  =========================================================
+top die                     424 x 208 um (2:1)
+lane group                  195 x 64 um, u_lane_group_0 north-west and _1 north-east
+                            in R0, _2 south-west and _3 south-east in MX
+loop partition              245 x 44 um, centred between the rows
+channels                    10 um between partitions (12 um at most)
+ingress and egress strips   12 um along the west and east edges
+north and south margins     8 um
+==========================  =========================================================
+
+Across the die, 12 + 195 + 10 + 195 + 12 = 424 um, and from south to north 8 + 64 + 10 + 44
++ 10 + 64 + 8 = 208 um. A lane group's 12,480 um2 at 68% holds 8,486 um2 of cells, which is
+0.131 um2 a cell at 65,000 cells. The loop partition's 10,780 um2 less 2,458 um2 of SRAMs
+and the blocked strip beneath them leaves about 8,200 um2, which at 62% holds 5,090 um2, or
+0.17 um2 a cell at 30,000 cells.
+
+8.2 Placement and routes
+------------------------
+
+The east groups take their samples from the ingress strip, and the west groups send their
+soft symbols to the egress strip. Those buses run over the lane groups on M6, which is
+horizontal and free above a lane group. The stage-2 registers of the east groups and the
+stage-7 registers of the west groups stand in the channel between the columns. No top route
+of the west-to-east path is then longer than about 220 um. The top has only the vertical M7
+above the loop partition, and no top route crosses it east to west. Vertical top routes
+(ring, clocks, resets, ``burst_`` and ``desc_``) may cross it on M7. The top's control logic
+(grant queue, scheduler, pilot locator) sits at the west end of the middle row, beside the
+loop partition's ``burst_`` and ``desc_`` pins.
+
+In the loop partition the four SRAMs stand side by side at the middle of the band, unrotated
+and flush with its north edge. The west pair is R0 with its pins facing the west half, and
+the east pair is MY with its pins facing the east half. The west half holds the logic of
+groups 0 and 2, the east half that of groups 1 and 3. The loop filter, accumulators and tap
+update sit beside the SRAMs, and their results cross over the SRAMs on M5 and M6. The rows
+below the SRAMs are blocked, because rows under 14 um beside a macro get no tap cells.
+
+8.3 Pins
+--------
+
+In the lane group's own abstract, ``lane_in_`` pins sit on the west edge, ``lane_out_`` pins
+on the east edge, and the ``grad_`` and ``tap_`` pins at the middle of the south edge.
+Clocks, resets, ring and scan pins sit on the north edge. MX turns the south row over, so
+all four sets of loop pins face the band, each across the channel from the loop partition's
+matching pins. The top's ``sym_in_`` pins are on the west edge, ``sym_out_`` on the east
+edge, and ``grant_``, ``ring_``, ``scan_``, clocks and resets on the north edge.
+
+8.4 Layers and supply
+---------------------
+
+Signals and supply use M1 to M5 in the lane group, M1 to M6 in the loop partition and M1 to
+M7 at the top. The lane group's supply pins are M5 straps, joined by top M6 straps. The loop
+partition's are M6 straps, joined by top M7 straps.
+
+9. Clocking, timing and power
+=============================
+
+9.1 Clock trees
+---------------
+
+Both clocks enter on the north edge of the top. The top's trees drive its own registers and
+the clock pin of each partition, and each partition builds its own tree. The top balances
+the partitions' insertion delays so that the port registers at the two ends of every
+crossing see nearly the same arrival. Skew at port registers is checked at sign-off. The
+SRAM clocks come from the clock gates in the SRAM wrappers. ``scan_en`` gets a buffer tree
+of its own.
+
+9.2 Corners and top budgets
+---------------------------
+
+Timing is signed off at SS (0.63 V, 100 C) with maximum RC, FF with minimum RC, and TT, with
+5% OCV. Uncertainty is 20 ps for setup and 10 ps for hold on every clock. The top port
+budgets are measured against the mean clock arrival and are listed below.
+
+=====================  ==================================================  ==============
+Ports                  func                                                shift
+=====================  ==================================================  ==============
+``sym_in_``            290 ps input delay                                  30% of 10 ns
+``sym_out_``           320 ps output delay, 10 fF load                     30% of 10 ns
+``grant_``             340 ps input and output delay                       30% of 10 ns
+``ring_``              2 ns input and output delay                         30% of 10 ns
+other ports            30% of the period, BUFx4_ASAP7_75t_R driver, 5 fF   30% of 10 ns
+=====================  ==================================================  ==============
+
+9.3 Partition port budgets
+--------------------------
+
+Every crossing runs from a port register in one level to a port register in another, with
+only wire and buffers at the top. The partition budgets are derived from the top's route of
+each crossing as follows.
+
+1. The available time is ``A = T - U - K - t_top``, with T = 714 ps, U = 20 ps setup
+   uncertainty, K the skew allowed between the two port registers and t_top the top's
+   pin-to-pin delay at SS, taken from the top global route with the partition abstracts.
+2. A is split into the sender's share B_out (clock to output and its route to the pin) and
+   the receiver's share B_in (pin to register, setup included), in equal halves unless one
+   side's measured internal delay needs more.
+3. The sender's port gets an output delay of ``t_top + K + B_in``, and the receiver's port
+   an input delay of ``B_out + t_top + K``.
+4. Ports on ``ring_clk`` follow the same steps with T = 4.0 ns. In ``shift`` every partition
+   port gets 30% of 10 ns on each side, as at the top.
+
+The figures are filled in from the first top-level global route. Until that route exists,
+every figure in this table is pending.
+
+============  =====================  =======  =======  =======  =======  =======
+Crossing      From, to               t_top    B_out    B_in     Out dly  In dly
+============  =====================  =======  =======  =======  =======  =======
+lane_in\_     top stage 2, stage 3   pending  pending  pending  pending  pending
+lane_out\_    stage 6, top stage 7   pending  pending  pending  pending  pending
+grad\_        grad\_, gradN\_        pending  pending  pending  pending  pending
+tap\_         tapN\_, tap\_          pending  pending  pending  pending  pending
+burst\_       top, loop input        pending  pending  pending  pending  pending
+desc\_        loop, top input        pending  pending  pending  pending  pending
+rst_n         top, partition         pending  pending  pending  pending  pending
+ring\_        node, next node        pending  pending  pending  pending  pending
+============  =====================  =======  =======  =======  =======  =======
+
+9.4 IR drop and SRAM power
+--------------------------
+
+The static IR-drop target of 3% per rail is shared out as 1.5% in each partition and 1.5% at
+the top, because the drops of the levels add. The loop partition's analysis counts 2 mW for
+each of its four SRAMs, with the activity of the sustained workload. From the macros'
+typical views (1.345 pJ a clock edge, 129 uW leakage) an SRAM clocked every cycle would take
+about 3.9 mW. Gated to its access cycles, which are at most two in every 32 cycles (a
+one-beat burst at the minimum gap), it takes an estimated 0.36 mW. These are estimates from
+a typical-only view.
+
+9.5 Threshold voltage mix
+-------------------------
+
+SLVT cells are used only where timing needs them and make up at most 32% of the cells of
+each level. The share is reported at every run of each level.
+
+10. Test and scan
+=================
+
+Each partition brings its own scan chains to its ``scan_in`` and ``scan_out`` ports, one
+clock domain a chain and at most 2,000 flops a chain, and the top passes every chain to a
+port pair of its own. The chains are assigned as follows.
+
+=================  ======  =========================  =========================
+Level              Chains  Clock                      Top scan port bits
+=================  ======  =========================  =========================
+lane group g       8       0 to 6 clk, 7 ring_clk     8g to 8g+7
+loop partition     6       0 to 4 clk, 5 ring_clk     32 to 37
+top                4       0 to 2 clk, 3 ring_clk     38 to 41
+=================  ======  =========================  =========================
+
+``scan_en`` goes to every partition. The chains are stitched by location after the first
+global placement, and every ``scan_out`` is tied to 0 in the RTL. The reset synchronizers
+stay out of the chains.
+
+One self-checking top-level testbench compares every output with the cycle-exact reference
+model in every cycle, and the partitions are tested where they stand in it. Its sustained
+workload keeps ``sym_in_valid`` high with bursts at the minimum gap, reports symbols per ns
+and gives the activity for power. The runs that cover the review findings are listed in
+doc/design_review.rst.
+
+11. Rounding change (ECO)
+=========================
+
+After netlist freeze one functional change is made. The loop filter's proportional and
+integral terms change from round to nearest to rounding toward zero when LOOP_CTRL bit 2 is
+set. The bit resets to 0 and is taken at the next burst load. Rounding toward zero uses the
+constant pair 0 and 2^s - 1 (section 6.2), so the change touches only the load logic that
+derives the pairs, and the timed sign-select path of cycle 7 stays as it is.
+
+The clock tree and everything outside the loop partition are frozen, and at most 250 cells
+may be added, moved or resized. The new flop joins an existing clock leaf and the loop
+partition's scan chain. Spare gates and spare flops are placed near the load logic and the
+loop control register after global placement, with their inputs tied.
+
+12. Size and sign-off levels
+============================
+
+The planned sizes are listed below. The cells are counted at the first synthesis, and LANES
+is then set within 2 to 4 to come nearest the plan, with at most about 110,000 synthesized
+cells in one level.
+
+===============  ==============================  ===============================
+Level            Planned cells                   Sign-off configuration
+===============  ==============================  ===============================
+cpr_lane_group   65,000 each                     signoff/cpr_lane_group.toml
+cpr_loop         30,000 plus four SRAMs          signoff/cpr_loop.toml
+cpr_top          20,000 of its own               signoff/cpr_top.toml
+===============  ==============================  ===============================
+
+The rounding change has its own configurations for the loop partition and the top, with the
+same limits, a frozen table and its own targets.
+
+13. References
+==============
+
+* "Digital filter structures", section 3.8, "Coefficient quantization effects".
+* Thesis on quantization law digital filters, section 1.5, "The Deadband Effect - Limit
+  Cycle Oscillations".
+* "Zero in, and not zero out", sections "Where the rounding goes, and where the gain goes",
+  "Fed nothing, and not settling to nothing", "What oversampling sells" and "What a designer
+  would do about it".
