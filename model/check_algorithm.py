@@ -1,0 +1,318 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_algorithm.py
+# Tracking checks of the model against transmitted symbols
+# ------------------------------------------------------------------------------
+
+import math
+import sys
+
+import numpy as np
+
+import cpr_model as cpr
+import gen_cases
+
+
+# ------------------------------------------------------------------------------
+# Measurements
+# ------------------------------------------------------------------------------
+
+def soft_symbols(case, burst):
+    """Soft symbols of one burst in symbol order, array (length, 4)."""
+    soft = np.zeros((burst.length, 4), dtype=np.int64)
+    for index in range(burst.length):
+        symbol = burst.start + index
+        output = case.trace.outputs[(symbol >> 4) + cpr.LATENCY]
+        if output.data:
+            soft[index] = output.data[symbol & 15]
+    return soft
+
+
+def symbol_errors(case, index):
+    """Error flag of each data symbol of burst index (pilots excluded), in symbol order."""
+    burst, plan, sent = case.bursts[index]
+    decided = cpr.slice_levels(soft_symbols(case, burst), plan.descriptor.modulation)
+    reference = np.stack([sent.x.real, sent.x.imag, sent.y.real, sent.y.imag], axis=1)
+    errors = np.any(decided != reference.astype(np.int64), axis=1)
+    return errors[~sent.pilot]
+
+
+def corrections(case, index):
+    burst = case.bursts[index][0]
+    first = burst.first_beat + cpr.LOAD_STATE
+    last = burst.last_beat + cpr.LAST_UPDATE
+    return [(cycle, event.correction) for cycle, (_, event) in case.trace.updates.items()
+            if first <= cycle <= last and event.correction]
+
+
+def tap_history(case, index):
+    """Taps after each update of burst index, array (updates, 8) in units of 1.0."""
+    burst = case.bursts[index][0]
+    first = burst.first_beat + cpr.LOAD_STATE
+    last = burst.last_beat + cpr.LAST_UPDATE
+    rows = [state.taps for cycle, (state, _) in sorted(case.trace.updates.items())
+            if first <= cycle <= last]
+    return np.array(rows, dtype=float) / cpr.TAP_ONE
+
+
+def complex_taps(row):
+    return np.array([complex(row[2 * n], row[2 * n + 1]) for n in range(4)])
+
+
+def effective_matrix(taps, channel):
+    """Taps (in units of 1.0) times the channel's polarization matrix, carrier phase left in."""
+    return complex_taps(taps).reshape(2, 2) @ channel.jones()
+
+
+def unit_taps(state):
+    return np.array(state.taps, dtype=float) / cpr.TAP_ONE
+
+
+def crosstalk_db(matrix):
+    wanted = abs(matrix[0, 0]) ** 2 + abs(matrix[1, 1]) ** 2
+    unwanted = abs(matrix[0, 1]) ** 2 + abs(matrix[1, 0]) ** 2
+    return 10 * math.log10(max(unwanted, 1e-12) / wanted)
+
+
+def rate(flags):
+    return float(np.mean(flags)) if len(flags) else 0.0
+
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, figures):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {figures}")
+        if not passed:
+            self.failures += 1
+
+
+SER_LIMIT = 1e-3
+CROSSTALK_LIMIT = -20.0
+
+
+def data_index(sent, symbol):
+    """Index among the data symbols of the first data symbol at or after symbol."""
+    return int(np.count_nonzero(~sent.pilot[:symbol]))
+
+
+# ------------------------------------------------------------------------------
+# Second review
+# ------------------------------------------------------------------------------
+
+def check_review2(report):
+    case = gen_cases.case_review2()
+    case.simulate()
+
+    # R2-1: taps start away from identity and converge
+    burst, plan, sent = case.bursts[0]
+    errors = symbol_errors(case, 0)
+    half = len(errors) // 2
+    matrix = effective_matrix(unit_taps(burst.final), plan.channel)
+    gain = float(np.mean(np.abs(np.diag(matrix))))
+    passed = rate(errors[half:]) <= SER_LIMIT and crosstalk_db(matrix) < CROSSTALK_LIMIT
+    report.check("R2-1 taps from away converge", passed,
+                 f"SER first half {rate(errors[:half]):.3f}, second half {rate(errors[half:]):.5f}, "
+                 f"crosstalk {crosstalk_db(matrix):.1f} dB, gain {gain:.3f}")
+
+    # R2-2: polarizations swapped, identity taps, correct phase
+    burst, plan, sent = case.bursts[1]
+    errors = symbol_errors(case, 1)
+    found = corrections(case, 1)
+    matrix = effective_matrix(unit_taps(burst.final), plan.channel)
+    passed = not found and rate(errors[half:]) <= SER_LIMIT and crosstalk_db(matrix) < CROSSTALK_LIMIT
+    report.check("R2-2 swapped polarizations, no correction", passed,
+                 f"corrections {len(found)}, SER second half {rate(errors[half:]):.5f}, "
+                 f"crosstalk {crosstalk_db(matrix):.1f} dB")
+    check_swap_seeds(report)
+
+    # R2-3: half-turn offset with good stored taps
+    burst, plan, sent = case.bursts[2]
+    history = tap_history(case, 2)
+    start = unit_taps(burst.loaded)
+    drift = float(np.max(np.abs(history - start)))
+    found = corrections(case, 2)
+    errors = symbol_errors(case, 2)
+    settle = settled_symbol(burst, found)
+    after = errors[data_index(sent, settle):]
+    passed = drift < 0.1 and [value for _, value in found] == [2] and rate(after) <= SER_LIMIT
+    report.check("R2-3 half turn keeps good taps", passed,
+                 f"largest tap move {drift:.4f}, corrections {[value for _, value in found]}, "
+                 f"SER after correction {rate(after):.5f}")
+
+
+def settled_symbol(burst, found):
+    """First symbol of the burst that uses the state after its last correction."""
+    if not found:
+        return 0
+    cycle = found[-1][0]
+    beat = cycle + 1 + cpr.TAP_LEAD
+    return max(0, 16 * beat - burst.start)
+
+
+SWAP_SEEDS = 16
+
+
+def check_swap_seeds(report):
+    """R2-2 over many pilot seeds and noise draws: a false correction needs four consecutive
+    pilot beats whose X and Y pilots are opposite."""
+    bad = []
+    for index in range(SWAP_SEEDS):
+        case = gen_cases.Case("swap", 500 + index, 330)
+        onu = index
+        case.describe(onu, gen_cases.DEFAULT_16QAM._replace(seed=0x100 + 37 * index))
+        case.preload(onu, cpr.identity_taps(), 0, 0)
+        gen_cases.burst_train(case, 20, [(onu, 4095, index, gen_cases.Channel(swap=True, snr_db=24))])
+        case.simulate(check_landing=False)
+        if corrections(case, 0):
+            bad.append(index)
+    report.check("R2-2 swapped polarizations over pilot seeds", not bad,
+                 f"bursts with a quadrant correction {len(bad)} of {SWAP_SEEDS} {bad}")
+
+
+# ------------------------------------------------------------------------------
+# Design review cases
+# ------------------------------------------------------------------------------
+
+def check_quadrant(report):
+    case = gen_cases.case_dr4_quadrant()
+    case.simulate()
+
+    burst, plan, sent = case.bursts[0]
+    found = corrections(case, 0)
+    errors = symbol_errors(case, 0)
+    settle = settled_symbol(burst, found)
+    after = errors[data_index(sent, settle):]
+    passed = [value for _, value in found] == [2] and rate(after) <= SER_LIMIT
+    report.check("DR-4 first burst at 180 degrees", passed,
+                 f"corrections {[value for _, value in found]}, corrected after "
+                 f"{settle} symbols, SER afterwards {rate(after):.5f}")
+
+    burst, plan, sent = case.bursts[1]
+    found = corrections(case, 1)
+    errors = symbol_errors(case, 1)
+    slip = plan.channel.slip_symbol
+    settle = settled_symbol(burst, found)
+    before = errors[:data_index(sent, slip)]
+    after = errors[data_index(sent, settle):]
+    passed = ([value for _, value in found] == [1] and rate(before) <= SER_LIMIT
+              and rate(after) <= SER_LIMIT)
+    report.check("DR-4 90 degree slip in mid-burst", passed,
+                 f"corrections {[value for _, value in found]}, recovered {settle - slip} symbols "
+                 f"after the slip, SER before {rate(before):.5f}, after {rate(after):.5f}")
+
+
+def check_offsets(report):
+    case = gen_cases.case_dr5_offsets()
+    case.simulate()
+    for index, offset in enumerate(gen_cases.OFFSETS):
+        burst, plan, sent = case.bursts[index]
+        errors = symbol_errors(case, index)
+        half = len(errors) // 2
+        history = tap_history(case, index)
+        matrix = effective_matrix(unit_taps(burst.final), plan.channel)
+        middle = complex_taps(history[len(history) // 2])[0]
+        final = complex_taps(history[-1])[0]
+        turn = math.degrees(np.angle(final / middle)) / (len(history) - len(history) // 2)
+        frequency = cpr.wrap(burst.final.frequency, 32) / 2 ** 32 * 22.4e9
+        lanes = lane_errors(case, index)
+        report.check(f"DR-5 taps converge at {offset / 1e9:.1f} GHz",
+                     crosstalk_db(matrix) < CROSSTALK_LIMIT,
+                     f"crosstalk {crosstalk_db(matrix):.1f} dB, tap turn {turn:+.3f} degrees per beat "
+                     f"in the second half, frequency word {frequency / 1e6:.2f} MHz")
+        report.check(f"DR-5 symbol errors at {offset / 1e9:.1f} GHz", rate(errors[half:]) <= SER_LIMIT,
+                     f"SER second half {rate(errors[half:]):.4f}, by lane position in the group {lanes}")
+
+
+def lane_errors(case, index):
+    """Second-half error rate of the data symbols by lane position inside the lane group."""
+    burst, plan, sent = case.bursts[index]
+    decided = cpr.slice_levels(soft_symbols(case, burst), plan.descriptor.modulation)
+    reference = np.stack([sent.x.real, sent.x.imag, sent.y.real, sent.y.imag], axis=1)
+    errors = np.any(decided != reference.astype(np.int64), axis=1)
+    position = (burst.start + np.arange(burst.length)) % cpr.LANES
+    late = (np.arange(burst.length) >= burst.length // 2) & ~sent.pilot
+    return [round(rate(errors[late & (position == lane)]), 3) for lane in range(cpr.LANES)]
+
+
+def check_carry(report):
+    case = gen_cases.case_dr10_carry()
+    case.simulate()
+    first = case.bursts[0][0]
+    second, plan, sent = case.bursts[1]
+    loaded = second.loaded
+    exact = (loaded.taps == first.final.taps and loaded.acc == first.final.acc
+             and loaded.frequency == first.final.frequency)
+    rows = [result.data for op, result in zip(case.ops, case.results)
+            if op.start == cpr.AFTER and op.hop == cpr.HOP_LOOP and not op.write][:6]
+    last = case.bursts[3][0].final
+    stored = cpr.state_rows(last)
+    read_back = rows == [stored[0] & 0xFFFFFFFF, stored[0] >> 32, stored[1] & 0xFFFFFFFF,
+                         stored[1] >> 32, stored[2] & 0xFFFFFFFF, stored[2] >> 32]
+    errors = symbol_errors(case, 1)
+    quarter = len(errors) // 4
+    history = tap_history(case, 1)
+    worst = max(crosstalk_db(effective_matrix(row, plan.channel)) for row in history)
+    frequency = cpr.wrap(second.final.frequency, 32) / 2 ** 32 * 22.4e9
+    passed = (exact and read_back and rate(errors[quarter:]) <= SER_LIMIT and worst < CROSSTALK_LIMIT
+              and abs(frequency - plan.channel.frequency) < 1e6)
+    report.check("DR-10 state carried between bursts", passed,
+                 f"load equals write-back {exact}, rows read back {read_back}, second burst SER "
+                 f"first quarter {rate(errors[:quarter]):.4f} rest {rate(errors[quarter:]):.5f}, "
+                 f"worst crosstalk {worst:.1f} dB, frequency word {frequency / 1e6:.1f} MHz "
+                 f"(channel {plan.channel.frequency / 1e6:.0f} MHz)")
+
+
+def check_rounding(report):
+    """Loop-filter terms of the directed rounding case against hand-computed values."""
+    for toward_zero in (False, True):
+        case = gen_cases.case_dr7_rounding()
+        stream = case.build()
+        model = cpr.PortModel(toward_zero_enable=True)
+        ops = list(case.ops)
+        if toward_zero:
+            ops.insert(0, cpr.RingOp(cpr.SETUP, True, cpr.HOP_LOOP, cpr.LOOP_CTRL, 0x07))
+        _, _, trace = model.run(stream, ops)
+        figures = []
+        passed = True
+        for burst, (onu, first, second) in zip(trace.bursts, gen_cases.ROUNDING_PAIRS):
+            p_first = expected_term(16 * first, 6, toward_zero)
+            i_first = expected_term(16 * first, 5, toward_zero)
+            p_second = expected_term(16 * second, 6, toward_zero)
+            i_second = expected_term(16 * second, 5, toward_zero)
+            acc = (256 * (p_first + p_second) + 16 * i_first) & 0xFFFFFFFF
+            frequency = (i_first + i_second) & 0xFFFFFFFF
+            final = burst.final
+            passed &= final.acc == acc and final.frequency == frequency
+            figures.append(f"{first:+d}/4,{second:+d}/4 -> acc {cpr.wrap(final.acc, 32)} "
+                           f"F {cpr.wrap(final.frequency, 32)}")
+        mode = "toward zero" if toward_zero else "nearest"
+        report.check(f"DR-7 loop-filter rounding, {mode}", passed, "; ".join(figures))
+
+
+def expected_term(value, shift, toward_zero):
+    """Rounded value / 2**shift from the rule's definition, in floating point."""
+    exact = value / 2 ** shift
+    if toward_zero:
+        return math.trunc(exact)
+    return int(math.copysign(math.floor(abs(exact) + 0.5), exact))
+
+
+def main():
+    report = Report()
+    check_review2(report)
+    check_quadrant(report)
+    check_offsets(report)
+    check_carry(report)
+    check_rounding(report)
+    print(f"{report.failures} check(s) failed" if report.failures else "all checks passed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
