@@ -1,0 +1,34 @@
+# ============================================================================
+# cpr_lane_group.toml
+# Sign-off configuration of the cpr_lane_group level
+# ============================================================================
+
+include = "signoff/cpr_lane_group.limits.toml"
+design  = "designs/cpr_lane_group.json"
+
+[files]
+synth = "build/flow/cpr_lane_group/synth.v"
+def   = "build/flow/cpr_lane_group/final.def"
+gds   = "build/flow/cpr_lane_group/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cpr_lane_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cpr_lane_group.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"

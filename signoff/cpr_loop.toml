@@ -1,0 +1,44 @@
+# ============================================================================
+# cpr_loop.toml
+# Sign-off configuration of the cpr_loop level
+# ============================================================================
+
+include = "signoff/cpr_loop.limits.toml"
+design  = "designs/cpr_loop.json"
+
+[files]
+synth = "build/flow/cpr_loop/synth.v"
+def   = "build/flow/cpr_loop/final.def"
+gds   = "build/flow/cpr_loop/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cpr_loop.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cpr_loop.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"

@@ -1,0 +1,44 @@
+rtl/cpr_pkg.sv
+rtl/cpr_clock_gate.sv
+rtl/cpr_lane.sv
+rtl/cpr_lane_butterfly.sv
+rtl/cpr_lane_derotate.sv
+rtl/cpr_lane_gradient.sv
+rtl/cpr_lane_group.sv
+rtl/cpr_lane_reduce.sv
+rtl/cpr_lane_regs.sv
+rtl/cpr_lane_slicer.sv
+rtl/cpr_loop.sv
+rtl/cpr_loop_burst.sv
+rtl/cpr_loop_config.sv
+rtl/cpr_loop_desc_store.sv
+rtl/cpr_loop_filter.sv
+rtl/cpr_loop_group_phase.sv
+rtl/cpr_loop_nco.sv
+rtl/cpr_loop_quadrant.sv
+rtl/cpr_loop_reduce.sv
+rtl/cpr_loop_regs.sv
+rtl/cpr_loop_round_select.sv
+rtl/cpr_loop_sincos.sv
+rtl/cpr_loop_state_store.sv
+rtl/cpr_loop_tap_rotate.sv
+rtl/cpr_loop_tap_update.sv
+rtl/cpr_loop_unwrap.sv
+rtl/cpr_reset_sync.sv
+rtl/cpr_ring_node.sv
+rtl/cpr_sincos_table.sv
+rtl/cpr_sram_256x32.sv
+rtl/cpr_sram_256x64.sv
+rtl/cpr_sync.sv
+rtl/cpr_top.sv
+rtl/cpr_top_egress.sv
+rtl/cpr_top_ingress.sv
+rtl/cpr_top_lane_aligner.sv
+rtl/cpr_top_output.sv
+rtl/cpr_top_pilot_gen.sv
+rtl/cpr_top_registers.sv
+rtl/cpr_top_reset.sv
+rtl/cpr_top_scheduler.sv
+tb/models/fakeram_256x64.v
+tb/models/fakeram7_256x32.v
+tb/cpr_tb.sv
