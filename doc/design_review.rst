@@ -114,7 +114,8 @@ listed below.
      - serious
      - A correction from one pilot beat turned both polarizations when one pilot was disturbed or X
        and Y disagreed.
-     - Four consecutive pilot beats with one nonzero quadrant in both polarizations.
+     - Eight consecutive pilot beats with one nonzero quadrant in both polarizations. Four were
+       not enough: one seed in 16 gave a false half turn with swapped polarizations.
      - review2, check_algorithm.py
      - not run
    * - R2-3

@@ -417,12 +417,12 @@ The update of cycle t then applies three rules.
   consistent beat with qe equal to the candidate increments the counter. A consistent beat
   with another qe makes qe the candidate and sets the counter to 1. Any other pilot beat
   clears the counter, and non-pilot beats leave counter and candidate unchanged. When the
-  counter would reach 4 and LOOP_CTRL unwrap_en is 1, ``correct = qe``, the counter clears
+  counter would reach 8 and LOOP_CTRL unwrap_en is 1, ``correct = qe``, the counter clears
   and CORRECTIONS counts one. With unwrap_en = 0 the counter is cleared on every pilot beat
   and no correction is made.
 
-A first burst that locks a half turn away is thus corrected after four consistent pilot
-beats (about eight beats), and a single disturbed pilot or a disagreement between the
+A first burst that locks a half turn away is thus corrected after eight consistent pilot
+beats (about sixteen beats), and a single disturbed pilot or a disagreement between the
 polarizations never turns the phase.
 
 6.7 Tap update

@@ -159,7 +159,7 @@ SWAP_SEEDS = 16
 
 
 def check_swap_seeds(report):
-    """R2-2 over many pilot seeds and noise draws: a false correction needs four consecutive
+    """R2-2 over many pilot seeds and noise draws: a false correction needs eight consecutive
     pilot beats whose X and Y pilots are opposite."""
     bad = []
     for index in range(SWAP_SEEDS):

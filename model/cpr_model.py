@@ -438,7 +438,7 @@ def loop_update(state, gradient, unwrap_enable, lms_enable):
             state.count = 0
         if not unwrap_enable:
             state.count = 0
-        elif state.count == 4:
+        elif state.count == 8:
             correction = qe_x
             state.count = 0
 

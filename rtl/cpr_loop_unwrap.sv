@@ -25,7 +25,7 @@ module cpr_loop_unwrap
 
   logic [QUAD_WIDTH-1:0] quad_q;
   logic [QUAD_WIDTH-1:0] candidate_q;
-  logic [1:0]            count_q;
+  logic [2:0]            count_q;
 
   logic [QUAD_WIDTH-1:0] relative;
   logic                  consistent;
@@ -36,7 +36,7 @@ module cpr_loop_unwrap
   assign relative   = turn - quad_q;
   assign consistent = pilot_beat & agree & (relative != 2'd0);
   assign repeated   = consistent & (relative == candidate_q);
-  assign correct    = update & unwrap_en & repeated & (count_q == 2'd3);
+  assign correct    = update & unwrap_en & repeated & (count_q == 3'd7);
 
   assign correction       = correct ? relative : 2'd0;
   assign correction_event = correct;
@@ -55,9 +55,9 @@ module cpr_loop_unwrap
       if (!unwrap_en || correct) begin
         count_q <= '0;
       end else if (repeated) begin
-        count_q <= count_q + 2'd1;
+        count_q <= count_q + 3'd1;
       end else if (consistent) begin
-        count_q <= 2'd1;
+        count_q <= 3'd1;
       end else if (pilot_beat) begin
         count_q <= '0;
       end

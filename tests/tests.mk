@@ -1,0 +1,75 @@
+# ============================================================================
+# tests.mk
+# Model, cases, bench and sign-off targets
+# ============================================================================
+
+LEVELS_SIGNOFF := cpr_lane_group cpr_loop cpr_top
+PYTHON         ?= python3
+
+.PHONY: test model-check check-cases signoff-bench signoff-early ci
+
+# ============================================================================
+# Model
+# ============================================================================
+
+# Every FAIL line of the algorithm checks must stand in signoff/pending under
+# its key (algorithm_ and the check's name in lower case, words joined by _).
+model-check:
+	@mkdir -p build/model
+	cd model && $(PYTHON) check_algorithm.py > ../build/model/check_algorithm.txt || true
+	@cat build/model/check_algorithm.txt
+	@grep -q '^\(PASS\|FAIL\) ' build/model/check_algorithm.txt || { echo "no check ran"; exit 1; }
+	@status=0; \
+	while read -r verdict name; do \
+	  key=algorithm_$$(echo "$$name" | sed 's/:.*//; s/[^A-Za-z0-9]\+/_/g; s/_$$//' | tr A-Z a-z); \
+	  if grep -q "^$$key[[:space:]]" signoff/pending; then echo "listed miss: $$key"; \
+	  else echo "unlisted failure: $$key"; status=1; fi; \
+	done < <(grep '^FAIL ' build/model/check_algorithm.txt | cut -d' ' -f1 --complement | sed 's/^/FAIL /'); \
+	exit $$status
+
+# The committed cases are exactly what the generator writes.
+check-cases:
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
+	diff -r -q tests/cases build/cases
+
+# ============================================================================
+# Sign-off command
+# ============================================================================
+
+signoff-bench:
+	for level in $(LEVELS_SIGNOFF); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+signoff-early: place
+	for level in $(LEVELS_SIGNOFF); do \
+	  signoff run signoff/$$level.toml --early $(FLOW)/$$level/place.def || exit 1; \
+	done
+
+# ============================================================================
+# Everything that runs on each landing
+# ============================================================================
+
+test: check-cases model-check signoff-bench check-floorplan-selftest place check-floorplan signoff-early
+
+ci: test
+
+# ============================================================================
+# Bench in Verilator, for work between sign-off runs
+# ============================================================================
+
+BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('designs/cpr_top.json'))['bench']['plusargs']))")
+KIT_SEQ     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_BUILD := build/bench
+
+.PHONY: bench
+bench:
+	rm -rf $(BENCH_BUILD) && mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cpr_tb \
+	  -Mdir $(BENCH_BUILD)/obj -f tb/files.f -v $(KIT_SEQ) > $(BENCH_BUILD)/build.log 2>&1
+	status=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_BUILD)/obj/Vcpr_tb $$(echo $$run | tr , ' ') +period_ns=0.714 > $(BENCH_BUILD)/$$run.log 2>&1 || true; \
+	  last=$$(grep -v "^- " $(BENCH_BUILD)/$$run.log | tail -1); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
