@@ -310,8 +310,9 @@ reset starts, is dropped by the reset.
 7.2 Ring reset alone
 --------------------
 
-While the internal ring reset is active, every node is reset, ``ring_out_frame`` is 0 and
-``ring_in_`` is ignored. A packet anywhere on the ring is lost and no response comes out for
+While the internal ring reset is active, every node is reset and ``ring_in_`` is ignored.
+``ring_out_frame`` is 0 from the second cycle of the internal ring reset, because the last
+node's output register is cleared by that reset itself. A packet anywhere on the ring is lost and no response comes out for
 it. A write whose request the core had already seen may or may not land (the order is free),
 and a read is lost. The master must send the request again after the reset. The core
 registers, the bursts and the symbol stream are not affected.
@@ -376,7 +377,7 @@ grant\_        ``grant_ready`` 0, no grant accepted             not affected
 sym_in\_       no symbol is taken, no burst exists              not affected
 sym_out\_      every output 0                                   not affected
 ring_in\_      packets forwarded, core requests get status 2    ignored
-ring_out\_     core requests answered with status 2             ``ring_out_frame`` 0
+ring_out\_     core requests answered with status 2             frame 0 from 2nd cycle
 =============  ===============================================  ===========================
 
 Every partition is reset in the same cycles as the top, and the flags on ``lane_in_``,

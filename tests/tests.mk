@@ -51,7 +51,7 @@ signoff-early: place
 # Everything that runs on each landing
 # ============================================================================
 
-test: check-cases model-check signoff-bench check-floorplan-selftest place check-floorplan signoff-early
+test: check-cases model-check fourstate signoff-bench check-floorplan-selftest place check-floorplan signoff-early
 
 ci: test
 
@@ -73,3 +73,4 @@ bench:
 	  last=$$(grep -v "^- " $(BENCH_BUILD)/$$run.log | tail -1); echo "$$run: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+include tools/sim.mk
