@@ -42,3 +42,25 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every partition port is registered on its own side and keeps 30% of the
+# period inside the partition; the channel and the far partition hold the rest.
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0

@@ -1,0 +1,136 @@
+# ============================================================================
+# Makefile
+# Synthesis, floorplan and placement of the three levels
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LEVELS    := cpr_lane_group cpr_loop cpr_top
+FLOW      := build/flow
+NUM_CORES := 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+RTL      := rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SETTINGS := flow/open.tcl flow/settings/asap7.tcl flow/settings/plan.tcl
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+STAGES_cpr_lane_group := floorplan taps grid pins scan_swap global_place scan_stitch detail_place
+STAGES_cpr_loop       := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place
+STAGES_cpr_top        := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place
+
+# Inputs beyond the previous stage's database
+INPUTS_cpr_lane_group_floorplan := $(FLOW)/cpr_lane_group/synth.v
+INPUTS_cpr_loop_floorplan       := $(FLOW)/cpr_loop/synth.v
+INPUTS_cpr_loop_pins            := $(FLOW)/cpr_lane_group/outline.tcl
+INPUTS_cpr_top_floorplan        := $(FLOW)/cpr_top/synth.v \
+                                   $(foreach block,cpr_lane_group cpr_loop,$(FLOW)/$(block)/$(block).lef $(FLOW)/$(block)/$(block)_ss.lib)
+INPUTS_cpr_top_scan_swap        := $(foreach block,cpr_lane_group cpr_loop,$(FLOW)/$(block)/$(block)_ss.lib)
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# $(call stamp,FILE,INPUTS,WORDS): FILE holds a hash of the inputs' content
+# and of the words, and is rewritten only when that changes. A stage depends
+# on its stamp, so it is redone only when an input's content changes.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+
+# ============================================================================
+# Rules by level
+# ============================================================================
+
+stage_out = $(FLOW)/$(1)/$(if $(filter detail_place,$(2)),place,$(2)).odb
+
+# $(call synth_rules,LEVEL)
+define synth_rules
+synth-$(1): $(FLOW)/$(1)/synth.v
+
+$(FLOW)/$(1)/synth.hash: $(RTL) constraints/$(1).func.sdc $(SYNTH_SCRIPT) $(SETTINGS) flow/settings/$(1).tcl FORCE
+	$$(call stamp,$(FLOW)/$(1)/synth.hash,$(RTL) constraints/$(1).func.sdc $(SYNTH_SCRIPT) $(SETTINGS) flow/settings/$(1).tcl,$(SYNTH_VERSION))
+
+$(FLOW)/$(1)/synth.v: $(FLOW)/$(1)/synth.hash
+	$$(call synthesize,$(1))
+endef
+
+# $(call stage_rules,LEVEL,STAGE,INPUT_DATABASE)
+define stage_rules
+$(FLOW)/$(1)/$(2).hash: $(3) $(INPUTS_$(1)_$(2)) flow/$(2).tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc FORCE
+	$$(call stamp,$(FLOW)/$(1)/$(2).hash,$(3) $(INPUTS_$(1)_$(2)) flow/$(2).tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc,$(LAYOUT_VERSION))
+
+$(call stage_out,$(1),$(2)) $(if $(filter detail_place,$(2)),$(FLOW)/$(1)/place.def) &: $(FLOW)/$(1)/$(2).hash
+	$$(call layout,$(1),flow/$(2).tcl,$(3),$(call stage_out,$(1),$(2)),constraints/$(1).func.sdc,$(2))
+endef
+
+# $(call abstract_rules,LEVEL): the placed partition's LEF and slow timing view.
+# The view's constraints drop the port drivers, which would count the
+# driver's delay into every arc.
+define abstract_rules
+$(FLOW)/$(1)/abstract.hash: $(FLOW)/$(1)/place.odb flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc FORCE
+	$$(call stamp,$(FLOW)/$(1)/abstract.hash,$(FLOW)/$(1)/place.odb flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc,$(LAYOUT_VERSION))
+
+$(FLOW)/$(1)/$(1).lef $(FLOW)/$(1)/$(1)_ss.lib &: $(FLOW)/$(1)/abstract.hash
+	grep -v '^set_driving_cell' constraints/$(1).func.sdc > $(FLOW)/$(1)/views.sdc
+	$$(call layout,$(1),flow/abstract.tcl,$(FLOW)/$(1)/place.odb,,$(FLOW)/$(1)/views.sdc,abstract)
+endef
+
+previous_stage = $(if $(filter 1,$(2)),,$(call stage_out,$(1),$(word $(shell expr $(2) - 1),$(STAGES_$(1)))))
+level_stages   = $(foreach index,$(shell seq 1 $(words $(STAGES_$(1)))),$(eval $(call stage_rules,$(1),$(word $(index),$(STAGES_$(1))),$(call previous_stage,$(1),$(index)))))
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(call level_stages,$(level)))
+$(foreach level,cpr_lane_group cpr_loop,$(eval $(call abstract_rules,$(level))))
+
+$(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: synth place check-floorplan check-floorplan-selftest
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+place-cpr_lane_group: $(FLOW)/cpr_lane_group/place.def $(FLOW)/cpr_lane_group/cpr_lane_group.lef
+place-cpr_loop:       $(FLOW)/cpr_loop/place.def $(FLOW)/cpr_loop/cpr_loop.lef
+place-cpr_top:        $(FLOW)/cpr_top/place.def
+
+place: place-cpr_lane_group place-cpr_loop place-cpr_top
+
+# The placed levels against the floorplan and scan plan
+check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)
+	for level in $(LEVELS); do \
+	  python3 scripts/check_floorplan.py $$level $(FLOW)/$$level/place.def || status=1; \
+	done; exit $${status:-0}
+
+# The check must fail on a placement that breaks the plan, on each of the
+# checks that the case lists.
+BAD_FLOORPLAN := tests/cases/floorplan_bad
+
+check-floorplan-selftest:
+	@mkdir -p $(FLOW)
+	if python3 scripts/check_floorplan.py cpr_loop $(BAD_FLOORPLAN)/place.def > $(FLOW)/floorplan_bad.txt; then \
+	  cat $(FLOW)/floorplan_bad.txt; echo "check_floorplan passed a bad placement"; exit 1; \
+	fi
+	cat $(FLOW)/floorplan_bad.txt
+	while read -r check; do \
+	  grep -q "^FAIL  $$check " $(FLOW)/floorplan_bad.txt || { echo "check '$$check' did not fail"; exit 1; }; \
+	done < $(BAD_FLOORPLAN)/expected.txt
+	echo "check_floorplan failed the bad placement on every listed check"
+
+-include tests/tests.mk

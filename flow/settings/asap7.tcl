@@ -1,0 +1,69 @@
+# ============================================================================
+# asap7.tcl
+# Kit files, cells and layers for every level
+# ============================================================================
+
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
+set LIB_DIR      $PLATFORM_DIR/lib/NLDM
+
+# ============================================================================
+# Views
+# ============================================================================
+
+set TECH_LEF $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+set SC_LEF   [list \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+]
+
+# Slow corner, three threshold flavours
+set LIB_FILES {}
+foreach flavour {RVT LVT SLVT} {
+  lappend LIB_FILES \
+    $LIB_DIR/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+    $LIB_DIR/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+    $LIB_DIR/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+
+# SRAM macros, typical view only
+set SRAM_LEF [list \
+  $PLATFORM_DIR/lef/fakeram_256x64.lef \
+  $PLATFORM_DIR/lef/fakeram7_256x32.lef \
+]
+set SRAM_LIB [list \
+  $LIB_DIR/fakeram_256x64.lib \
+  $LIB_DIR/fakeram7_256x32.lib \
+]
+
+# ============================================================================
+# Cells
+# ============================================================================
+
+set PLACE_SITE    asap7sc7p5t
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+
+# DFFHQx4 has no scan twin and the scan flops come only from the swap.
+set DONT_USE_CELLS {*DFFHQx4_* *DFFLQ* *SDF* *ICG* *DHL* *DLL* *xp33_*}
+
+# Scan flop for each functional flop, by drive
+set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Partition chains start at scan port 0.
+set SCAN_CHAIN_FIRST 0
+
+# ============================================================================
+# Grid and rows
+# ============================================================================
+
+# Row height 0.27 um; outlines snap to whole rows and M3 to M5 tracks.
+set ROW_HEIGHT   0.27
+set WIDTH_STEP   0.432
+set HEIGHT_STEP  2.16
+set CORE_MARGIN  1.08
+
+# Tap spacing and the signal floor
+set TAP_DISTANCE      25
+set MIN_ROUTING_LAYER M2

@@ -1,0 +1,57 @@
+# ============================================================================
+# cpr_lane_group.tcl
+# Lane group settings by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set CORE_UTILIZATION  $LANE_GROUP_UTILIZATION
+set MAX_ROUTING_LAYER M5
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails on M1 and M2, straps on M5 that are also the supply pins
+set GRID_PIN_LAYER M5
+set GRID_STRAPS {
+  M5 0.12 0.072 5.4 1.5
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set PIN_LAYER_SIDE M4
+set PIN_LAYER_END  M5
+set PIN_PITCH_END  0.096
+
+# Each interface: edge, place along it and port patterns
+set PIN_SIDES {
+  west  spread {^lane_in_}
+  east  spread {^lane_out_}
+  south 0.5    {^tap_ ^grad_}
+  north 0.5    {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^ring_in_ ^ring_out_ ^scan_en$}
+}
+
+# The ring_clk chain's pins join the ring pins.
+set SCAN_RING_PINS 0.5
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Clock of each chain, by index
+set SCAN_CHAIN_CLOCKS  {clk clk clk clk clk clk clk ring_clk}
+set SCAN_MAX_LENGTH    2000
+set SCAN_SYNC_STAGES   {meta_q sync_q}
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 24
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set PLACE_DENSITY 0.72

@@ -1,0 +1,89 @@
+# ============================================================================
+# cpr_loop.tcl
+# Loop partition settings by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set CORE_UTILIZATION  $LOOP_UTILIZATION
+set MAX_ROUTING_LAYER M6
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# SRAMs from west to east, flush with the north edge. The west pair faces its
+# pins west (R0) and the east pair east (MY); each pair keeps a channel for
+# the pins of its inner SRAM.
+set MACRO_ORDER {
+  *state_store*0* R0
+  *state_store*1* R0
+  *state_store*2* MY
+  *desc_store*    MY
+}
+set MACRO_PIN_CHANNEL 6.048
+
+# Rows closer than this to an SRAM are cut, which also blocks the rows under
+# the SRAMs.
+set MACRO_HALO_X 1.0
+set MACRO_HALO_Y 2.4
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails on M1 and M2, straps on M5 and M6; the M6 straps are the supply pins.
+set GRID_PIN_LAYER M6
+set GRID_STRAPS {
+  M5 0.12  0.072 5.4 1.5
+  M6 0.288 0.096 5.4 0.513
+}
+
+# The SRAMs' M4 supply pins get M5 straps of their own, joined to the M6
+# straps that cross them.
+set GRID_MACROS {
+  {fakeram_256x64 fakeram7_256x32} {M5 0.12 0.072 5.4 1.5} {M4 M5 M5 M6}
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set PIN_LAYER_SIDE M4
+set PIN_LAYER_END  M5
+set PIN_PITCH_END  0.096
+
+# Lane group pins face the matching lane group across the channel: groups 0
+# and 1 on the north edge, the mirrored groups 2 and 3 on the south edge.
+set PIN_GROUPS {
+  0 north {^tap0_ ^grad0_}
+  1 north {^tap1_ ^grad1_}
+  2 south {^tap2_ ^grad2_}
+  3 south {^tap3_ ^grad3_}
+}
+
+# The top's control logic sits west of the band; clocks, resets and ring
+# come in north, west of the SRAMs.
+set PIN_SIDES {
+  west  0.5 {^burst_ ^desc_}
+  north 0.3 {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^ring_in_ ^ring_out_ ^scan_en$}
+}
+set SCAN_RING_PINS 0.3
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set SCAN_CHAIN_CLOCKS  {clk clk clk clk clk ring_clk}
+set SCAN_MAX_LENGTH    2000
+set SCAN_SYNC_STAGES   {meta_q sync_q}
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 24
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set PLACE_DENSITY 0.68

@@ -1,0 +1,87 @@
+# ============================================================================
+# cpr_top.tcl
+# Port tracker top settings by stage
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Hardened partitions, read as abstracts and slow timing views
+set BLOCKS            {cpr_lane_group cpr_loop}
+set MAX_ROUTING_LAYER M7
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set MACRO_HALO_X 1.0
+set MACRO_HALO_Y 1.0
+
+# Registers kept at the west end of the middle row
+set CONTROL_REGISTERS {u_scheduler.* u_pilot_gen.* u_registers.* u_reset.*}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Rails and M5 straps in the strips and channels, M6 straps across the lane
+# groups to their M5 pins, M7 straps across the loop band to its M6 pins.
+# The M7 straps are the supply pins.
+set GRID_PIN_LAYER M7
+set GRID_STRAPS {
+  M5 0.12  0.072 5.4  1.5
+  M6 0.288 0.096 5.4  0.513
+  M7 0.544 0.256 10.8 2.0
+}
+
+# V6 cuts at the default pitch break the spacing rule.
+set GRID_CUT_PITCH(M7) 0.078
+
+set GRID_MACROS {
+  {cpr_lane_group} {} {M5 M6}
+  {cpr_loop}       {} {M6 M7}
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set PIN_LAYER_SIDE M4
+set PIN_LAYER_END  M5
+set PIN_PITCH_END  0.096
+
+# Symbols enter west and leave east, lane 0 at the north end. Grants, ring,
+# clocks, resets and scan come in north, the grants at the west end above the
+# control logic; each partition's scan pins sit over
+# its column, the top's own chains west of the middle. Patterns with
+# brackets are braced twice, so the list keeps their backslashes.
+set PIN_SIDES {
+  west  from_north {^sym_in_}
+  east  from_north {^sym_out_}
+  north 0.05       {^grant_}
+  north 0.5        {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^scan_en$}
+  north 0.6        {^ring_in_ ^ring_out_}
+  north 0.25       {{^scan_(in|out)\[([0-7]|1[6-9]|2[0-3])\]$}}
+  north 0.75       {{^scan_(in|out)\[([89]|1[0-5]|2[4-9]|3[01])\]$}}
+  north 0.45       {{^scan_(in|out)\[3[2-7]\]$}}
+  north 0.35       {{^scan_(in|out)\[(3[89]|4[01])\]$}}
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The top's own chains are ports 38 to 41.
+set SCAN_CHAIN_FIRST   38
+set SCAN_CHAIN_CLOCKS  {clk clk clk ring_clk}
+set SCAN_MAX_LENGTH    2000
+set SCAN_SYNC_STAGES   {meta_q sync_q}
+set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_R
+set SCAN_ENABLE_FANOUT 24
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set PLACE_DENSITY 0.60

@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Placed level against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+# Signal and supply layers of each level, from the specification
+TOP_LAYER = {"cpr_lane_group": "M5", "cpr_loop": "M6", "cpr_top": "M7"}
+
+UTILIZATION_TOLERANCE = 2.0
+CHANNEL_LIMIT = 12.0
+EDGE_TOLERANCE = 0.3
+ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+def tcl_list(text):
+    """Split a Tcl list into its words, keeping braced words whole."""
+    words = []
+    index = 0
+    while index < len(text):
+        if text[index].isspace():
+            index += 1
+            continue
+        if text[index] == "{":
+            depth = 0
+            start = index + 1
+            while True:
+                if text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                index += 1
+            words.append(text[start:index])
+            index += 1
+        else:
+            start = index
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            words.append(text[start:index])
+    return words
+
+
+def read_settings(level):
+    """Source the flow's settings in tclsh and return every variable."""
+    script = (
+        "foreach file $argv { source $file }\n"
+        "foreach name [lsort [info vars]] {\n"
+        "  if {$name in {argv argv0 argc env tcl_interactive auto_path errorInfo errorCode}} continue\n"
+        "  if {[array exists $name]} continue\n"
+        "  puts \"$name\\t[string map {\\n { } \\t { }} [set $name]]\"\n"
+        "}\n"
+    )
+    files = ["flow/settings/asap7.tcl", "flow/settings/plan.tcl", f"flow/settings/{level}.tcl"]
+    result = subprocess.run(["tclsh", "/dev/stdin", *files], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise SystemExit(f"settings: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+# ============================================================================
+# LEF and DEF
+# ============================================================================
+
+def read_lef(paths):
+    """Size, class and pin directions of each macro."""
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name and words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "CLASS" and not macros[name]["class"]:
+                    macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    macros[name]["pins"][pin] = words[1]
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return macros
+
+
+def statements(section):
+    """The statements of a DEF section, one per '- ... ;'."""
+    text = " ".join(section)
+    return [part.strip() for part in re.split(r"(?:^|\s);\s*(?=-|$)", text) if part.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    design = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    sections = {}
+    current = None
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            design["units"] = float(words[3])
+        elif words[0] == "DIEAREA":
+            numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+            design["die"] = [value / design["units"] for value in numbers[:4]]
+        elif words[0] == "ROW":
+            x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+            units = design["units"]
+            design["rows"].append((x / units, y / units, (x + count * step) / units))
+        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+            current = words[0]
+            sections[current] = []
+        elif words[0] == "END" and len(words) > 1 and words[1] == current:
+            current = None
+        elif current:
+            sections[current].append(line)
+
+    units = design["units"]
+    for statement in statements(sections.get("COMPONENTS", [])):
+        words = statement.split()
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        location = (int(placed.group(1)) / units, int(placed.group(2)) / units, placed.group(3)) if placed else None
+        design["components"][words[1]] = {"master": words[2], "location": location}
+
+    for statement in statements(sections.get("PINS", [])):
+        words = statement.split()
+        layer = re.search(r"\+ LAYER (\w+)", statement)
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        net = re.search(r"\+ NET (\S+)", statement)
+        design["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "location": (int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None,
+            "net": net.group(1) if net else None,
+        }
+
+    for statement in statements(sections.get("NETS", [])):
+        name = statement.split()[1]
+        head = statement.split("+")[0]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+    for line in sections.get("SPECIALNETS", []):
+        design["special_layers"].update(re.findall(r"\b(M\d+|Pad)\b", line))
+    return design
+
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, name, passed, detail):
+        print(f"{'pass' if passed else 'FAIL'}  {name:20s} {detail}")
+        if not passed:
+            self.failures.append(name)
+
+
+def layer_index(name):
+    return int(name[1:]) if name and name.startswith("M") else 99
+
+
+def box_of(component, macros):
+    x, y, orientation = component["location"]
+    width, height = macros[component["master"]]["size"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_utilization(report, design, macros, target):
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for component in design["components"].values():
+        width, height = macros[component["master"]]["size"]
+        used += width * height
+    utilization = 100.0 * used / core_area
+    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"{utilization:.1f}% of a {core_area:.0f} um2 core, target {target}% +-{UTILIZATION_TOLERANCE}")
+
+
+def pin_side(design, pin):
+    x0, y0, x1, y1 = design["die"]
+    x, y = pin["location"]
+    sides = []
+    if abs(y - y1) <= EDGE_TOLERANCE:
+        sides.append("north")
+    if abs(y - y0) <= EDGE_TOLERANCE:
+        sides.append("south")
+    if abs(x - x1) <= EDGE_TOLERANCE:
+        sides.append("east")
+    if abs(x - x0) <= EDGE_TOLERANCE:
+        sides.append("west")
+    return sides
+
+
+def check_pins(report, design, settings):
+    x0, y0, x1, y1 = design["die"]
+    unplaced = [name for name, pin in design["pins"].items() if pin["location"] is None and pin["net"] not in ("VDD", "VSS")]
+    report.check("pins placed", not unplaced, f"{len(unplaced)} signal ports without a pin")
+
+    entries = tcl_list(settings.get("PIN_SIDES", ""))
+    for side, where, patterns in zip(entries[0::3], entries[1::3], entries[2::3]):
+        expressions = [re.compile(pattern) for pattern in tcl_list(patterns)]
+        names = [name for name in design["pins"] if any(e.search(name.replace("\\", "")) for e in expressions)]
+        wrong = [name for name in names if design["pins"][name]["location"] is None or side not in pin_side(design, design["pins"][name])]
+        detail = f"{len(names)} ports of {patterns} on the {side} edge, {len(wrong)} elsewhere"
+        report.check(f"pin side {side}", bool(names) and not wrong, detail)
+        if names and not wrong and where not in ("spread", "from_north"):
+            along = [design["pins"][n]["location"][0 if side in ("north", "south") else 1] for n in names]
+            low, high = (x0, x1) if side in ("north", "south") else (y0, y1)
+            centre = sum(along) / len(along)
+            wanted = low + float(where) * (high - low)
+            report.check(f"pin place {side}", abs(centre - wanted) <= 0.05 * (high - low),
+                         f"{patterns} centred at {centre:.1f} um, planned {wanted:.1f} um")
+
+    groups = tcl_list(settings.get("PIN_GROUPS", ""))
+    centres = {}
+    for group, side, patterns in zip(groups[0::3], groups[1::3], groups[2::3]):
+        expressions = [re.compile(pattern) for pattern in tcl_list(patterns)]
+        names = [name for name in design["pins"] if any(e.search(name) for e in expressions)]
+        wrong = [name for name in names if design["pins"][name]["location"] is None or side not in pin_side(design, design["pins"][name])]
+        report.check(f"pin group {group}", bool(names) and not wrong,
+                     f"{len(names)} ports of lane group {group} on the {side} edge, {len(wrong)} elsewhere")
+        if names:
+            centres[int(group)] = sum(design["pins"][n]["location"][0] for n in names if design["pins"][n]["location"]) / len(names)
+    if len(centres) == 4:
+        middle = (x0 + x1) / 2
+        facing = centres[0] < middle < centres[1] and abs(centres[0] - centres[2]) <= 1.0 and abs(centres[1] - centres[3]) <= 1.0
+        report.check("pin groups facing", facing,
+                     "group centres " + ", ".join(f"{g}: {c:.1f}" for g, c in sorted(centres.items())) + " um")
+
+
+def check_layers(report, design, settings, level):
+    limit = TOP_LAYER[level]
+    report.check("routing layer", settings.get("MAX_ROUTING_LAYER") == limit,
+                 f"settings route up to {settings.get('MAX_ROUTING_LAYER')}, the level allows {limit}")
+    report.check("supply pin layer", layer_index(settings.get("GRID_PIN_LAYER")) <= layer_index(limit),
+                 f"supply pins on {settings.get('GRID_PIN_LAYER')}")
+    above = sorted({pin["layer"] for pin in design["pins"].values() if pin["layer"] and layer_index(pin["layer"]) > layer_index(limit)})
+    report.check("pin layers", not above, f"pins above {limit}: {above or 'none'}")
+    above = sorted(layer for layer in design["special_layers"] if layer_index(layer) > layer_index(limit))
+    report.check("supply layers", not above, f"supply wires above {limit}: {above or 'none'}")
+
+
+def check_loop_macros(report, design, macros, settings):
+    x0, y0, x1, y1 = design["die"]
+    order = tcl_list(settings["MACRO_ORDER"])
+    halo_x = float(settings["MACRO_HALO_X"])
+    halo_y = float(settings["MACRO_HALO_Y"])
+    blocks = {name: c for name, c in design["components"].items() if macros[c["master"]]["class"].startswith("BLOCK")}
+    report.check("macro count", len(blocks) == len(order) // 2, f"{len(blocks)} SRAMs, planned {len(order) // 2}")
+
+    placed = []
+    for pattern, orientation in zip(order[0::2], order[1::2]):
+        regex = re.compile("^" + re.escape(pattern).replace("\\*", ".*") + "$")
+        found = [name for name in blocks if regex.match(name.replace("\\", ""))]
+        if len(found) != 1:
+            report.check("macro found", False, f"{len(found)} SRAMs match {pattern}")
+            continue
+        component = blocks[found[0]]
+        box = box_of(component, macros)
+        placed.append(box)
+        report.check("macro orientation", component["location"][2] == ORIENTATION[orientation],
+                     f"{found[0]} {component['location'][2]}, planned {orientation}")
+        report.check("macro north edge", abs(box[3] - y1) <= 0.01, f"{found[0]} top at {box[3]:.3f} um, die edge {y1:.3f} um")
+    if len(placed) == len(order) // 2:
+        in_order = all(a[2] <= b[0] + 0.001 for a, b in zip(placed, placed[1:]))
+        report.check("macro order", in_order, "SRAMs west to east as planned" if in_order else "SRAMs out of order or overlapping")
+        span = (placed[0][0] + placed[-1][2]) / 2
+        report.check("macro centre", abs(span - (x0 + x1) / 2) <= 1.0, f"SRAM row centred at {span:.1f} um, die centre {(x0 + x1) / 2:.1f} um")
+
+    keep_out = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in (box_of(c, macros) for c in blocks.values())]
+    under = [(b[0], y0, b[2], b[1]) for b in (box_of(c, macros) for c in blocks.values())]
+    rows_in = sum(1 for r in design["rows"] if any(overlaps((r[0], r[1], r[2], r[1] + 0.27), k) for k in keep_out + under))
+    report.check("blocked rows", rows_in == 0, f"{rows_in} rows inside the SRAMs' halo or under them")
+    cells_in = 0
+    for component in design["components"].values():
+        if macros[component["master"]]["class"].startswith("BLOCK") or component["location"] is None:
+            continue
+        if any(overlaps(box_of(component, macros), k) for k in keep_out):
+            cells_in += 1
+    report.check("macro keep-out", cells_in == 0, f"{cells_in} cells inside the SRAMs' halo")
+
+
+def check_top(report, design, macros, settings):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    wanted = float(settings["TOP_ASPECT"])
+    report.check("outline", abs(aspect - wanted) <= 0.005 * wanted, f"{x1 - x0:.3f} x {y1 - y0:.3f} um, {aspect:.4f}:1")
+
+    plan = {
+        "u_lane_group_0": ("N", "west", "north"),
+        "u_lane_group_1": ("N", "east", "north"),
+        "u_lane_group_2": ("FS", "west", "south"),
+        "u_lane_group_3": ("FS", "east", "south"),
+        "u_loop": ("N", None, None),
+    }
+    boxes = {}
+    for name, (orientation, column, row) in plan.items():
+        component = design["components"].get(name)
+        if not component or component["location"] is None:
+            report.check("partition", False, f"{name} is not placed")
+            continue
+        boxes[name] = box_of(component, macros)
+        report.check("partition orientation", component["location"][2] == orientation,
+                     f"{name} {component['location'][2]}, planned {orientation}")
+    if len(boxes) != len(plan):
+        return
+    loop = boxes["u_loop"]
+    for name, (orientation, column, row) in plan.items():
+        if not column:
+            continue
+        box = boxes[name]
+        in_column = (box[2] <= (x0 + x1) / 2 + 0.001) if column == "west" else (box[0] >= (x0 + x1) / 2 - 0.001)
+        in_row = box[1] >= loop[3] if row == "north" else box[3] <= loop[1]
+        report.check("partition place", in_column and in_row, f"{name} in the {row}-{column} corner, the loop band between the rows")
+
+    channels = {
+        "north row to band": boxes["u_lane_group_0"][1] - loop[3],
+        "band to south row": loop[1] - boxes["u_lane_group_2"][3],
+        "between columns": boxes["u_lane_group_1"][0] - boxes["u_lane_group_0"][2],
+    }
+    for name, width in channels.items():
+        report.check("channel width", 0 < width <= CHANNEL_LIMIT, f"{name} {width:.2f} um, at most {CHANNEL_LIMIT} um")
+    strip = float(settings["STRIP_WIDTH"])
+    strips = {"ingress west": boxes["u_lane_group_0"][0] - x0, "egress east": x1 - boxes["u_lane_group_1"][2]}
+    for name, width in strips.items():
+        report.check("strip width", abs(width - strip) <= 0.5, f"{name} {width:.2f} um, planned {strip} um")
+
+
+def check_scan(report, design, macros, settings):
+    clocks = tcl_list(settings["SCAN_CHAIN_CLOCKS"])
+    first = int(settings["SCAN_CHAIN_FIRST"])
+    limit = int(settings["SCAN_MAX_LENGTH"])
+    first_stage, second_stage = tcl_list(settings["SCAN_SYNC_STAGES"])
+
+    members = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            members[(inst, pin)] = net
+    port_net = {name: pin["net"] for name, pin in design["pins"].items()}
+
+    def direction(inst, pin):
+        component = design["components"].get(inst)
+        if not component:
+            return ""
+        return macros.get(component["master"], {}).get("pins", {}).get(pin, "")
+
+    def clock_of(inst):
+        for _ in range(32):
+            net = members.get((inst, "CLK"))
+            if net is None:
+                return None
+            ports = [pin for owner, pin in design["nets"][net] if owner == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [owner for owner, pin in design["nets"][net] if owner != "PIN" and direction(owner, pin) == "OUTPUT"]
+            if not drivers:
+                return None
+            inst = drivers[0]
+            if (inst, "CLK") not in members and (inst, "A") in members:
+                members_clk = members[(inst, "A")]
+                members[(inst, "CLK")] = members_clk
+        return None
+
+    scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
+
+    def reached(net):
+        """Scan inputs and ports that a net reaches, through repair buffers and inverters."""
+        found = []
+        todo = [net]
+        visited = set()
+        while todo:
+            net = todo.pop()
+            if net in visited or net not in design["nets"]:
+                continue
+            visited.add(net)
+            for owner, pin in design["nets"][net]:
+                if owner == "PIN":
+                    found.append((owner, pin))
+                elif pin == "SI" and owner in scan_flops:
+                    found.append((owner, pin))
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", design["components"][owner]["master"]):
+                    todo.append(members.get((owner, "Y")))
+        return found
+
+    seen = set()
+    for index, clock in enumerate(clocks):
+        port = first + index
+        net = port_net.get(f"scan_in[{port}]")
+        order = []
+        ended = False
+        while net and len(order) <= len(scan_flops):
+            loads = reached(net)
+            if ("PIN", f"scan_out[{port}]") in loads:
+                ended = True
+                break
+            following = [owner for owner, pin in loads if pin == "SI"]
+            if len(following) != 1:
+                break
+            order.append(following[0])
+            net = members.get((following[0], "QN"))
+        seen.update(order)
+        chain_clocks = {clock_of(inst) for inst in order}
+        report.check(f"scan chain {port}", ended and 0 < len(order) <= limit,
+                     f"{len(order)} flops from scan_in[{port}] to scan_out[{port}]" + ("" if ended else ", not closed"))
+        report.check(f"scan clock {port}", chain_clocks == {clock}, f"clocks {sorted(c or '?' for c in chain_clocks)}, planned {clock}")
+        bad_sync = [a for a, b in zip(order, order[1:] + [None]) if first_stage in a and (b is None or second_stage not in b)]
+        report.check(f"scan sync {port}", not bad_sync, f"{len(bad_sync)} synchronizer first stages not followed by their second stage")
+    missing = scan_flops - seen
+    report.check("scan coverage", not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on the chains")
+
+    enable = port_net.get("scan_en")
+    loads = len([1 for owner, pin in design["nets"].get(enable, []) if owner != "PIN"])
+    fanout = int(settings["SCAN_ENABLE_FANOUT"])
+    report.check("scan_en tree", 0 < loads <= fanout, f"scan_en drives {loads} loads, at most {fanout}")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed level against its floorplan and scan plan.")
+    parser.add_argument("level", choices=sorted(TOP_LAYER))
+    parser.add_argument("def_file")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.level)
+    lefs = tcl_list(settings["SC_LEF"]) + tcl_list(settings["SRAM_LEF"]) + [settings["TECH_LEF"]]
+    build = os.path.dirname(os.path.dirname(os.path.abspath(arguments.def_file)))
+    for block in tcl_list(settings.get("BLOCKS", "")):
+        lefs.append(os.path.join(build, block, f"{block}.lef"))
+    macros = read_lef(lefs)
+    design = read_def(arguments.def_file)
+
+    report = Report()
+    print(f"{arguments.level}: {arguments.def_file}")
+    if arguments.level == "cpr_top":
+        check_top(report, design, macros, settings)
+    else:
+        check_utilization(report, design, macros, float(settings["CORE_UTILIZATION"]))
+    if arguments.level == "cpr_loop":
+        check_loop_macros(report, design, macros, settings)
+    check_pins(report, design, settings)
+    check_layers(report, design, settings, arguments.level)
+    check_scan(report, design, macros, settings)
+
+    if report.failures:
+        print(f"{arguments.level}: {len(report.failures)} checks failed: {' '.join(sorted(set(report.failures)))}")
+        return 1
+    print(f"{arguments.level}: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
