@@ -469,7 +469,6 @@ ring_rst_n          in   1      ring_clk  ring reset from the top, registered on
 lane_in_data        in   128    clk       lanes 4g to 4g+3, lane j at [32j+31:32j], beat m in m
 lane_in_valid       in   1      clk       beat has an active lane
 lane_in_pilot_beat  in   1      clk       beat has an active pilot lane
-lane_in_first       in   1      clk       burst's first beat
 lane_in_last        in   1      clk       burst's last beat
 lane_in_mask        in   4      clk       bit j set when lane j is active
 lane_in_pilot       in   4      clk       bit j set when lane j is an active pilot
@@ -482,7 +481,6 @@ grad_g              out  192    clk       {Gyy_q, Gyy_i, Gyx_q, Gyx_i, Gxy_q, Gx
 grad_quad           out  2      clk       quadrant tag of the tap set that beat m used
 grad_valid          out  1      clk       ``lane_in_valid`` of beat m
 grad_pilot          out  1      clk       ``lane_in_pilot_beat`` of beat m
-grad_first          out  1      clk       ``lane_in_first`` of beat m
 grad_last           out  1      clk       ``lane_in_last`` of beat m
 tap_h               in   96     clk       {hyy_q, hyy_i, hyx_q, hyx_i, hxy_q, hxy_i, hxx_q, hxx_i},
                                           12 bits each, 1.0 = 1024, set for beat m in m-1
@@ -516,7 +514,6 @@ gradN_g             in   192    clk       as ``grad_g``
 gradN_quad          in   2      clk       as ``grad_quad``
 gradN_valid         in   1      clk       as ``grad_valid``
 gradN_pilot         in   1      clk       as ``grad_pilot``
-gradN_first         in   1      clk       as ``grad_first``
 gradN_last          in   1      clk       as ``grad_last``
 tapN_h              out  96     clk       as ``tap_h``, output register holds the set for m in m-2
 tapN_cos, tapN_sin  out  10     clk       as ``tap_cos``, ``tap_sin``

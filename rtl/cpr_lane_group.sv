@@ -17,7 +17,6 @@ module cpr_lane_group
   input  logic [LANE_BUS_WIDTH-1:0]     lane_in_data,
   input  logic                          lane_in_valid,
   input  logic                          lane_in_pilot_beat,
-  input  logic                          lane_in_first,
   input  logic                          lane_in_last,
   input  logic [LANES-1:0]              lane_in_mask,
   input  logic [LANES-1:0]              lane_in_pilot,
@@ -31,7 +30,6 @@ module cpr_lane_group
   output logic [QUAD_WIDTH-1:0]         grad_quad,
   output logic                          grad_valid,
   output logic                          grad_pilot,
-  output logic                          grad_first,
   output logic                          grad_last,
 
   input  logic [TAP_BUS_WIDTH-1:0]      tap_h,
@@ -76,7 +74,6 @@ module cpr_lane_group
   logic [3:0]                pilot_symbol_0_q;
   logic                      valid_0_q;
   logic                      pilot_beat_0_q;
-  logic                      first_0_q;
   logic                      last_0_q;
   logic [LANES-1:0]          mask_0_q;
   logic [LANES-1:0]          pilot_0_q;
@@ -91,14 +88,12 @@ module cpr_lane_group
     if (!core_rst_n_q) begin
       valid_0_q      <= 1'b0;
       pilot_beat_0_q <= 1'b0;
-      first_0_q      <= 1'b0;
       last_0_q       <= 1'b0;
       mask_0_q       <= '0;
       pilot_0_q      <= '0;
     end else begin
       valid_0_q      <= lane_in_valid;
       pilot_beat_0_q <= lane_in_pilot_beat;
-      first_0_q      <= lane_in_first;
       last_0_q       <= lane_in_last;
       mask_0_q       <= lane_in_mask;
       pilot_0_q      <= lane_in_pilot;
@@ -160,7 +155,6 @@ module cpr_lane_group
   // Cycles 1 and 2
   logic                  valid_1_q;
   logic                  pilot_beat_1_q;
-  logic                  first_1_q;
   logic                  last_1_q;
   logic [QUAD_WIDTH-1:0] quad_1_q;
   logic                  modulation_1_q;
@@ -171,7 +165,6 @@ module cpr_lane_group
 
   logic                  valid_2_q;
   logic                  pilot_beat_2_q;
-  logic                  first_2_q;
   logic                  last_2_q;
   logic [QUAD_WIDTH-1:0] quad_2_q;
   logic                  modulation_2_q;
@@ -189,7 +182,6 @@ module cpr_lane_group
     if (!core_rst_n_q) begin
       valid_1_q           <= 1'b0;
       pilot_beat_1_q      <= 1'b0;
-      first_1_q           <= 1'b0;
       last_1_q            <= 1'b0;
       quad_1_q            <= '0;
       modulation_1_q      <= 1'b0;
@@ -198,7 +190,6 @@ module cpr_lane_group
       gradient_enable_1_q <= '0;
       valid_2_q           <= 1'b0;
       pilot_beat_2_q      <= 1'b0;
-      first_2_q           <= 1'b0;
       last_2_q            <= 1'b0;
       quad_2_q            <= '0;
       modulation_2_q      <= 1'b0;
@@ -208,7 +199,6 @@ module cpr_lane_group
     end else begin
       valid_1_q           <= valid_0_q;
       pilot_beat_1_q      <= pilot_beat_0_q;
-      first_1_q           <= first_0_q;
       last_1_q            <= last_0_q;
       quad_1_q            <= quad_0_q;
       modulation_1_q      <= modulation_0_q;
@@ -217,7 +207,6 @@ module cpr_lane_group
       gradient_enable_1_q <= gradient_enable_0;
       valid_2_q           <= valid_1_q;
       pilot_beat_2_q      <= pilot_beat_1_q;
-      first_2_q           <= first_1_q;
       last_2_q            <= last_1_q;
       quad_2_q            <= quad_1_q;
       modulation_2_q      <= modulation_1_q;
@@ -230,17 +219,14 @@ module cpr_lane_group
   // Cycles 3 and 4, then the grad_ port registers
   logic                  valid_3_q;
   logic                  pilot_beat_3_q;
-  logic                  first_3_q;
   logic                  last_3_q;
   logic [QUAD_WIDTH-1:0] quad_3_q;
   logic                  valid_4_q;
   logic                  pilot_beat_4_q;
-  logic                  first_4_q;
   logic                  last_4_q;
   logic [QUAD_WIDTH-1:0] quad_4_q;
   logic                  grad_valid_q;
   logic                  grad_pilot_q;
-  logic                  grad_first_q;
   logic                  grad_last_q;
   logic [QUAD_WIDTH-1:0] grad_quad_q;
 
@@ -248,33 +234,27 @@ module cpr_lane_group
     if (!core_rst_n_q) begin
       valid_3_q      <= 1'b0;
       pilot_beat_3_q <= 1'b0;
-      first_3_q      <= 1'b0;
       last_3_q       <= 1'b0;
       quad_3_q       <= '0;
       valid_4_q      <= 1'b0;
       pilot_beat_4_q <= 1'b0;
-      first_4_q      <= 1'b0;
       last_4_q       <= 1'b0;
       quad_4_q       <= '0;
       grad_valid_q   <= 1'b0;
       grad_pilot_q   <= 1'b0;
-      grad_first_q   <= 1'b0;
       grad_last_q    <= 1'b0;
       grad_quad_q    <= '0;
     end else begin
       valid_3_q      <= valid_2_q;
       pilot_beat_3_q <= pilot_beat_2_q;
-      first_3_q      <= first_2_q;
       last_3_q       <= last_2_q;
       quad_3_q       <= quad_2_q;
       valid_4_q      <= valid_3_q;
       pilot_beat_4_q <= pilot_beat_3_q;
-      first_4_q      <= first_3_q;
       last_4_q       <= last_3_q;
       quad_4_q       <= quad_3_q;
       grad_valid_q   <= valid_4_q;
       grad_pilot_q   <= pilot_beat_4_q;
-      grad_first_q   <= first_4_q;
       grad_last_q    <= last_4_q;
       grad_quad_q    <= quad_4_q;
     end
@@ -282,7 +262,6 @@ module cpr_lane_group
 
   assign grad_valid = grad_valid_q;
   assign grad_pilot = grad_pilot_q;
-  assign grad_first = grad_first_q;
   assign grad_last  = grad_last_q;
   assign grad_quad  = grad_quad_q;
 

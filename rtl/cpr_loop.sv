@@ -22,7 +22,6 @@ module cpr_loop
   input  logic [QUAD_WIDTH-1:0]       grad0_quad,
   input  logic                        grad0_valid,
   input  logic                        grad0_pilot,
-  input  logic                        grad0_first,
   input  logic                        grad0_last,
 
   input  logic [PE_WIDTH-1:0]         grad1_pe,
@@ -31,7 +30,6 @@ module cpr_loop
   input  logic [QUAD_WIDTH-1:0]       grad1_quad,
   input  logic                        grad1_valid,
   input  logic                        grad1_pilot,
-  input  logic                        grad1_first,
   input  logic                        grad1_last,
 
   input  logic [PE_WIDTH-1:0]         grad2_pe,
@@ -40,7 +38,6 @@ module cpr_loop
   input  logic [QUAD_WIDTH-1:0]       grad2_quad,
   input  logic                        grad2_valid,
   input  logic                        grad2_pilot,
-  input  logic                        grad2_first,
   input  logic                        grad2_last,
 
   input  logic [PE_WIDTH-1:0]         grad3_pe,
@@ -49,7 +46,6 @@ module cpr_loop
   input  logic [QUAD_WIDTH-1:0]       grad3_quad,
   input  logic                        grad3_valid,
   input  logic                        grad3_pilot,
-  input  logic                        grad3_first,
   input  logic                        grad3_last,
 
   output logic [TAP_BUS_WIDTH-1:0]    tap0_h,

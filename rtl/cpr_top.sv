@@ -285,7 +285,6 @@ module cpr_top
   logic [GROUPS-1:0][QUAD_WIDTH-1:0]     grad_quad;
   logic [GROUPS-1:0]                     grad_valid;
   logic [GROUPS-1:0]                     grad_pilot;
-  logic [GROUPS-1:0]                     grad_first;
   logic [GROUPS-1:0]                     grad_last;
   logic [GROUPS-1:0][TAP_BUS_WIDTH-1:0]  tap_h;
   logic [GROUPS-1:0][TRIG_WIDTH-1:0]     tap_cos;
@@ -302,7 +301,6 @@ module cpr_top
     .lane_in_data       (lane_in_data[0]),
     .lane_in_valid      (lane_in_valid[0]),
     .lane_in_pilot_beat (lane_in_pilot_beat[0]),
-    .lane_in_first      (lane_in_first[0]),
     .lane_in_last       (lane_in_last[0]),
     .lane_in_mask       (lane_in_mask[0]),
     .lane_in_pilot      (lane_in_pilot[0]),
@@ -314,7 +312,6 @@ module cpr_top
     .grad_quad          (grad_quad[0]),
     .grad_valid         (grad_valid[0]),
     .grad_pilot         (grad_pilot[0]),
-    .grad_first         (grad_first[0]),
     .grad_last          (grad_last[0]),
     .tap_h              (tap_h[0]),
     .tap_cos            (tap_cos[0]),
@@ -339,7 +336,6 @@ module cpr_top
     .lane_in_data       (lane_in_data[1]),
     .lane_in_valid      (lane_in_valid[1]),
     .lane_in_pilot_beat (lane_in_pilot_beat[1]),
-    .lane_in_first      (lane_in_first[1]),
     .lane_in_last       (lane_in_last[1]),
     .lane_in_mask       (lane_in_mask[1]),
     .lane_in_pilot      (lane_in_pilot[1]),
@@ -351,7 +347,6 @@ module cpr_top
     .grad_quad          (grad_quad[1]),
     .grad_valid         (grad_valid[1]),
     .grad_pilot         (grad_pilot[1]),
-    .grad_first         (grad_first[1]),
     .grad_last          (grad_last[1]),
     .tap_h              (tap_h[1]),
     .tap_cos            (tap_cos[1]),
@@ -376,7 +371,6 @@ module cpr_top
     .lane_in_data       (lane_in_data[2]),
     .lane_in_valid      (lane_in_valid[2]),
     .lane_in_pilot_beat (lane_in_pilot_beat[2]),
-    .lane_in_first      (lane_in_first[2]),
     .lane_in_last       (lane_in_last[2]),
     .lane_in_mask       (lane_in_mask[2]),
     .lane_in_pilot      (lane_in_pilot[2]),
@@ -388,7 +382,6 @@ module cpr_top
     .grad_quad          (grad_quad[2]),
     .grad_valid         (grad_valid[2]),
     .grad_pilot         (grad_pilot[2]),
-    .grad_first         (grad_first[2]),
     .grad_last          (grad_last[2]),
     .tap_h              (tap_h[2]),
     .tap_cos            (tap_cos[2]),
@@ -413,7 +406,6 @@ module cpr_top
     .lane_in_data       (lane_in_data[3]),
     .lane_in_valid      (lane_in_valid[3]),
     .lane_in_pilot_beat (lane_in_pilot_beat[3]),
-    .lane_in_first      (lane_in_first[3]),
     .lane_in_last       (lane_in_last[3]),
     .lane_in_mask       (lane_in_mask[3]),
     .lane_in_pilot      (lane_in_pilot[3]),
@@ -425,7 +417,6 @@ module cpr_top
     .grad_quad          (grad_quad[3]),
     .grad_valid         (grad_valid[3]),
     .grad_pilot         (grad_pilot[3]),
-    .grad_first         (grad_first[3]),
     .grad_last          (grad_last[3]),
     .tap_h              (tap_h[3]),
     .tap_cos            (tap_cos[3]),
@@ -457,7 +448,6 @@ module cpr_top
     .grad0_quad     (grad_quad[0]),
     .grad0_valid    (grad_valid[0]),
     .grad0_pilot    (grad_pilot[0]),
-    .grad0_first    (grad_first[0]),
     .grad0_last     (grad_last[0]),
     .grad1_pe       (grad_pe[1]),
     .grad1_corr     (grad_corr[1]),
@@ -465,7 +455,6 @@ module cpr_top
     .grad1_quad     (grad_quad[1]),
     .grad1_valid    (grad_valid[1]),
     .grad1_pilot    (grad_pilot[1]),
-    .grad1_first    (grad_first[1]),
     .grad1_last     (grad_last[1]),
     .grad2_pe       (grad_pe[2]),
     .grad2_corr     (grad_corr[2]),
@@ -473,7 +462,6 @@ module cpr_top
     .grad2_quad     (grad_quad[2]),
     .grad2_valid    (grad_valid[2]),
     .grad2_pilot    (grad_pilot[2]),
-    .grad2_first    (grad_first[2]),
     .grad2_last     (grad_last[2]),
     .grad3_pe       (grad_pe[3]),
     .grad3_corr     (grad_corr[3]),
@@ -481,7 +469,6 @@ module cpr_top
     .grad3_quad     (grad_quad[3]),
     .grad3_valid    (grad_valid[3]),
     .grad3_pilot    (grad_pilot[3]),
-    .grad3_first    (grad_first[3]),
     .grad3_last     (grad_last[3]),
     .tap0_h         (tap_h[0]),
     .tap0_cos       (tap_cos[0]),
