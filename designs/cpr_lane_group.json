@@ -104,8 +104,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cpr_lane_group.func.sdc",
-      "constraints/cpr_lane_group.shift.sdc"
+      "constraints/cpr_lane_group.func.sdc"
     ]
   },
   "goal": {

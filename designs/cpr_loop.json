@@ -107,8 +107,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cpr_loop.func.sdc",
-      "constraints/cpr_loop.shift.sdc"
+      "constraints/cpr_loop.func.sdc"
     ]
   },
   "goal": {

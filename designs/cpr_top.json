@@ -106,8 +106,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/cpr_top.func.sdc",
-      "constraints/cpr_top.shift.sdc"
+      "constraints/cpr_top.func.sdc"
     ]
   },
   "goal": {

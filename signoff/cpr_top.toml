@@ -3,8 +3,12 @@
 # Sign-off configuration of the cpr_top level
 # ============================================================================
 
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.blocks_$views.toml"]
 design  = "designs/cpr_top.json"
+
+# Block views: "routed" for sign-off, "placed" for the early checks at placement
+[vars]
+views = "routed"
 
 [files]
 synth = "build/flow/cpr_top/synth.v"
@@ -42,15 +46,3 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
-
-[[macro]]
-name = "cpr_lane_group"
-lef  = "build/flow/cpr_lane_group/cpr_lane_group.lef"
-gds  = "build/flow/cpr_lane_group/final.gds"
-lib  = { slow = "build/flow/cpr_lane_group/cpr_lane_group_ss.lib", typical = "build/flow/cpr_lane_group/cpr_lane_group_tt.lib", fast = "build/flow/cpr_lane_group/cpr_lane_group_ff.lib" }
-
-[[macro]]
-name = "cpr_loop"
-lef  = "build/flow/cpr_loop/cpr_loop.lef"
-gds  = "build/flow/cpr_loop/final.gds"
-lib  = { slow = "build/flow/cpr_loop/cpr_loop_ss.lib", typical = "build/flow/cpr_loop/cpr_loop_tt.lib", fast = "build/flow/cpr_loop/cpr_loop_ff.lib" }

@@ -37,15 +37,28 @@ check-cases:
 # Sign-off command
 # ============================================================================
 
+# The three levels run side by side, four threads each.
 signoff-bench:
+	mkdir -p build/signoff
 	for level in $(LEVELS_SIGNOFF); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
-	done
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 \
+	    --out build/signoff/$$level.bench > build/signoff/$$level.bench.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).bench.log); exit $$status
 
+# The top's early run reads the partitions' placed outlines; their timing
+# views exist only once they are routed.
 signoff-early: place
-	for level in $(LEVELS_SIGNOFF); do \
-	  signoff run signoff/$$level.toml --early $(FLOW)/$$level/place.def || exit 1; \
-	done
+	mkdir -p build/signoff
+	for level in cpr_lane_group cpr_loop; do \
+	  signoff run signoff/$$level.toml --early $(FLOW)/$$level/place.def \
+	    --out build/signoff/$$level.early > build/signoff/$$level.early.log 2>&1 & \
+	done; \
+	signoff run signoff/cpr_top.toml -D views=placed --early $(FLOW)/cpr_top/place.def \
+	  --out build/signoff/cpr_top.early > build/signoff/cpr_top.early.log 2>&1 & \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat build/signoff/*.early.log; exit $$status
 
 # ============================================================================
 # Everything that runs on each landing
@@ -74,3 +87,12 @@ bench:
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
 include tools/sim.mk
+
+# ============================================================================
+# Layout picture for the README
+# ============================================================================
+
+.PHONY: picture
+picture: $(FLOW)/cpr_top/place.def
+	QT_QPA_PLATFORM=offscreen LEVEL=cpr_top DEF=$< PICTURE=$(CURDIR)/doc/images/cpr_top_placed.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1

@@ -1,0 +1,79 @@
+=============
+Run register
+=============
+
+1. Runs
+=======
+
+Every flow run that decided something is listed below, newest last. Slacks are at the SS
+corner (0.63 V, 100 C) with scan flops, 5% OCV derates and 20 ps setup uncertainty. Clocks
+are ideal before the clock tree, so hold figures at placement carry no weight. Overflow and
+router DRC counts are blank until the run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 14 9 9 9 8 8 11 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - every level
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - r01_trial_synthesis.rst
+   * - R02
+     - cpr_top
+     - detailed placement
+     - -163
+     -
+     -
+     -
+     -
+     -
+     - r02_top_placement.rst
+   * - R03
+     - cpr_lane_group
+     - detailed placement
+     - +5.2
+     - 0
+     - -10.8
+     -
+     -
+     - 7,630
+     - r03_placement.rst
+   * - R03
+     - cpr_loop
+     - detailed placement
+     - +12.5
+     - 0
+     - -9.0
+     -
+     -
+     - 9,397
+     - r03_placement.rst
+   * - R03
+     - cpr_top
+     - detailed placement
+     - +23.0
+     - 0
+     - -8.7
+     -
+     -
+     - 66,341
+     - r03_placement.rst
+
+Areas are the placed standard-cell and macro area inside the level's core. The top's figure
+counts the five partition instances as macros.
