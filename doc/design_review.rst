@@ -10,9 +10,8 @@ CPR port tracker design review
 1. Findings
 ===========
 
-The plan was reviewed before any design work by reviewers who had no part in it and read only
-the requirements and the plan. Each finding was shown with a failing case. A second review of
-the loop algorithm added R2-1 to R2-3. Bench tests are testbench runs selected with
+The plan was reviewed against the requirements before any design work, and each finding came
+with a failing case. A second review of the loop algorithm added R2-1 to R2-3. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. The findings are
 listed below.

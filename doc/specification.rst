@@ -530,9 +530,9 @@ any SRAM waits for a cycle with no load or write-back.
 The loop partition is a band across the middle of the die, with the two north lane groups
 above it and the two south lane groups below it. The symbol flow runs from the ingress strip
 on the west edge to the egress strip on the east edge along the two rows of lane groups and
-never crosses the loop partition. The figures below are first estimates. The first synthesis
-replaces them, and the outlines then follow from the measured cell area at 68% utilization
-(lane group) and 62% (loop partition).
+never crosses the loop partition. The figures below were the first estimates. The outlines now follow from the measured cell
+area at 68% utilization (lane group) and 62% (loop partition), which gave a lane group of
+190.9 x 62.6 um, a loop band of 342.1 x 45.4 um and a top of 414.7 x 207.4 um (run R03).
 
 ==========================  =========================================================
 Item                        First estimate
@@ -623,35 +623,28 @@ other ports            30% of the period, BUFx4_ASAP7_75t_R driver, 5 fF   30% o
 --------------------------
 
 Every crossing runs from a port register in one level to a port register in another, with
-only wire and buffers at the top. The partition budgets are derived from the top's route of
-each crossing as follows.
+only wire and buffers at the top. Each partition keeps 30% of the period for its own side of
+a crossing (clock to output and the route to the pin, or the route from the pin and setup),
+so the SDC of a partition gives every port an input or output delay of 70% of its clock's
+period against the mean clock arrival. The far partition's 30% and the top's channel then
+share the rest.
 
-1. The available time is ``A = T - U - K - t_top``, with T = 714 ps, U = 20 ps setup
-   uncertainty, K the skew allowed between the two port registers and t_top the top's
-   pin-to-pin delay at SS, taken from the top global route with the partition abstracts.
-2. A is split into the sender's share B_out (clock to output and its route to the pin) and
-   the receiver's share B_in (pin to register, setup included), in equal halves unless one
-   side's measured internal delay needs more.
-3. The sender's port gets an output delay of ``t_top + K + B_in``, and the receiver's port
-   an input delay of ``B_out + t_top + K``.
-4. Ports on ``ring_clk`` follow the same steps with T = 4.0 ns. In ``shift`` every partition
-   port gets 30% of 10 ns on each side, as at the top.
+For ``clk`` that leaves 214 ps inside each partition. The placed partitions use 162 to 174 ps
+from clock to output pin and 41 to 103 ps from input pin to register (R03), so a crossing of
+the 9 to 11 um channels takes about 174 + 15 + 103 ps plus setup, about 330 of the 694 ps
+left after uncertainty. The rest covers the skew between the partitions' clock trees.
 
-The figures are filled in from the first top-level global route. Until that route exists,
-every figure in this table is pending.
+The budgets are given below. The ``shift`` mode gives every partition port 30% of 10 ns, as at
+the top.
 
-============  =====================  =======  =======  =======  =======  =======
-Crossing      From, to               t_top    B_out    B_in     Out dly  In dly
-============  =====================  =======  =======  =======  =======  =======
-lane_in\_     top stage 2, stage 3   pending  pending  pending  pending  pending
-lane_out\_    stage 6, top stage 7   pending  pending  pending  pending  pending
-grad\_        grad\_, gradN\_        pending  pending  pending  pending  pending
-tap\_         tapN\_, tap\_          pending  pending  pending  pending  pending
-burst\_       top, loop input        pending  pending  pending  pending  pending
-desc\_        loop, top input        pending  pending  pending  pending  pending
-rst_n         top, partition         pending  pending  pending  pending  pending
-ring\_        node, next node        pending  pending  pending  pending  pending
-============  =====================  =======  =======  =======  =======  =======
+========================  ===========  ============  ===============  ================
+Ports                     Clock        Period        Delay outside    Kept inside
+========================  ===========  ============  ===============  ================
+lane_in, tap, grad,       clk          714 ps        500 ps           214 ps
+lane_out, rst_n, scan
+ring, ring_rst_n          ring_clk     4.0 ns        2.8 ns           1.2 ns
+every port (shift)        both         10 ns         3.0 ns           7.0 ns
+========================  ===========  ============  ===============  ================
 
 9.4 IR drop and SRAM power
 --------------------------
