@@ -13,7 +13,7 @@ from typing import NamedTuple
 import numpy as np
 
 import cpr_model as cpr
-from channel import Channel, Transmission, idle_samples, transmit
+from channel import LEVELS, Channel, Transmission, idle_samples, transmit
 from cpr_model import AFTER, SETUP, Descriptor, RingOp
 
 CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -56,6 +56,7 @@ class Case:
         self.ops = []
         self.descriptors = {}
         self.onu_select = 0
+        self.checks = []
 
     # register ring ----------------------------------------------------------
 
@@ -109,6 +110,11 @@ class Case:
 
     def reset_pulse(self, start, length=32):
         self.rst_n[start:start + length] = False
+
+    def resize(self, cycles):
+        self.cycles = cycles
+        self.valid = self.valid[:cycles]
+        self.rst_n = self.rst_n[:cycles]
 
     def build(self):
         stream = cpr.Stream(self.cycles)
@@ -203,6 +209,8 @@ class Case:
         self.expect = expect
         self.results = results
         self.trace = trace
+        for check in self.checks:
+            check(self)
         return expect, results, trace
 
     # files -------------------------------------------------------------------
@@ -302,6 +310,64 @@ def burst_train(case, first_beat, bursts, lead=(16, 120), gap=cpr.MIN_GAP):
     return beat
 
 
+def pilot_signs(seed, count):
+    """Pilot references of a burst as +-1 signs (X in-phase, X quadrature, Y in-phase, Y quadrature)."""
+    return [[1 - 2 * bit for bit in bits] for bits in cpr.pilot_bits(seed, count)]
+
+
+def sent_from_samples(samples, modulation):
+    """Transmitted symbols of a hand-made burst: decisions of the samples, pilots as received."""
+    pilot = np.zeros(len(samples), dtype=bool)
+    pilot[::cpr.PILOT_SPACING] = True
+    decided = cpr.slice_levels(samples, modulation)
+    decided[pilot] = samples[pilot]
+    return Transmission(decided[:, 0] + 1j * decided[:, 1], decided[:, 2] + 1j * decided[:, 3],
+                        pilot, modulation)
+
+
+def directed_burst(case, beat, onu, samples, lane0=0):
+    """Grant a burst of hand-made samples 20 cycles ahead; return the first beat the next may use."""
+    descriptor = case.descriptors[onu]
+    sent = sent_from_samples(samples, descriptor.modulation)
+    case.grant(beat - 20, onu, len(samples), start=16 * beat + lane0, descriptor=descriptor,
+               samples=samples, sent=sent)
+    return ((16 * beat + lane0 + len(samples) - 1) >> 4) + 1 + cpr.MIN_GAP
+
+
+def constellation(rng, count, modulation):
+    """Symbols on decision levels: zero error and zero phase error under identity taps."""
+    return rng.choice(LEVELS[modulation], (count, 4))
+
+
+PHASE_ERROR_STEPS = [(weight, step) for weight in (-7, -5, -3, -1, 1, 3, 5, 7) for step in range(-16, 16)]
+
+
+def phase_error_lanes(rng, target, lanes):
+    """64QAM lanes whose phase error under identity taps sums to target (a multiple of 16).
+
+    Each polarization puts its in-phase part on the level a = 16*weight and its quadrature part
+    step units from a level c, inside c's decision range, which adds a * step."""
+    assert target % 16 == 0
+    remaining = target // 16
+    samples = np.zeros((lanes, 4), dtype=np.int64)
+    for lane in range(lanes):
+        for pol in range(2):
+            weight, step = min(PHASE_ERROR_STEPS,
+                               key=lambda pair: (abs(remaining - pair[0] * pair[1]), abs(pair[1])))
+            remaining -= weight * step
+            samples[lane, 2 * pol] = 16 * weight
+            samples[lane, 2 * pol + 1] = int(rng.choice(LEVELS[1])) + step
+    assert remaining == 0, "phase error target out of reach"
+    decided = cpr.slice_levels(samples, 1)
+    assert int(np.sum(samples[:, 1] * decided[:, 0] - samples[:, 0] * decided[:, 1]
+                      + samples[:, 3] * decided[:, 2] - samples[:, 2] * decided[:, 3])) == target
+    return samples
+
+
+def burst_of(case, onu, occurrence=0):
+    return [entry for entry in case.bursts if entry[0].onu == onu][occurrence][0]
+
+
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
@@ -348,8 +414,7 @@ def case_workload():
         values.update(settings[onu])
         beat = burst_train(case, beat, [(onu, length, lane0, Channel(**values))])
     case.read_counters(AFTER)
-    for group in range(cpr.GROUPS):
-        case.op(AFTER, False, 1 + group, cpr.CLIP_COUNT)
+    clip_clear(case)
     return case
 
 
@@ -372,10 +437,17 @@ def case_dr2_seeds():
     return case
 
 
+# Descriptor read of another ONU while a burst runs; it moves the SRAM's read data away from the
+# loaded descriptor, which the burst's configuration must not follow
+OTHER_DESCRIPTOR = Descriptor(seed=0xFFF, kp_shift=15, ki_shift=15, mu_pilot=15, mu_decision=15,
+                              modulation=1, error_mode=1)
+
+
 def case_dr3_state():
-    case = Case("dr3_state", 103, 780)
+    case = Case("dr3_state", 103, 1540)
     first = DEFAULT_16QAM._replace(seed=0x1F1, error_mode=1)
     second = DEFAULT_16QAM._replace(seed=0x2E2, kp_shift=3, mu_pilot=3)
+    case.describe(0x43, OTHER_DESCRIPTOR)
     case.describe(0x41, DEFAULT_16QAM._replace(seed=0x0F0))
     case.describe(0x40, first)
     channel = Channel(gain=BACKOFF, pol_angle=0.35, pol_phase=0.5, phase=0.2, snr_db=24)
@@ -388,27 +460,72 @@ def case_dr3_state():
     case.write_descriptor(write_start, 0x40, second)
     beat = max(beat, write_start + cpr.RING_WINDOW + 16)
     beat = burst_train(case, beat, [(0x40, 1000, 9, channel._replace(phase=0.1))])
+    # a read of ONU 0x43's descriptor, issued 30 beats into a burst of ONU 0x41
+    select_start = write_start + OP_SPACING
+    read_start = select_start + OP_SPACING
+    case.select(select_start, 0x43)
+    beat = burst_train(case, max(beat, read_start - 30), [(0x41, 4095, 3, other._replace(phase=0.25))])
+    case.op(read_start, False, cpr.HOP_LOOP, cpr.DESC)
     assert beat - cpr.MIN_GAP + TAIL + cpr.WRITE_BACK <= case.cycles
+    case.select(AFTER, 0x40)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.DESC)
     case.read_rows(AFTER)
     case.select(AFTER, 0x41)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_LO)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_HI)
     case.select(AFTER, 0x42)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
     return case
 
 
-def case_dr4_quadrant():
-    case = Case("dr4_quadrant", 104, 640)
+# A quarter-turn correction, then beats without valid symbols from the first beat that uses the new
+# quadrant tag, and a slip back by a quarter turn inside that gap. The pilots measured before the
+# correction arrive with the old tag and must not count toward the next correction.
+QUARTER_ONU = 0x52
+QUARTER_SLIP = 800
+QUARTER_GAP = 48
+
+
+def case_dr4_quadrant(gap_start=None):
+    case = Case("dr4_quadrant", 104, 800)
     case.describe(0x50, DEFAULT_16QAM._replace(seed=0x505))
     case.describe(0x51, DEFAULT_16QAM._replace(seed=0x515, error_mode=1))
-    burst_train(case, 20, [(0x50, 4095, 3, Channel(gain=0.9, phase=math.pi, snr_db=24)),
-                           (0x51, 4095, 10, Channel(gain=0.9, phase=0.0, snr_db=24,
-                                                    slip_symbol=2000, slip_angle=math.pi / 2))])
+    case.describe(QUARTER_ONU, DEFAULT_16QAM._replace(seed=0x525))
+    quarter = Channel(gain=0.9, phase=math.pi / 2, snr_db=24, slip_symbol=QUARTER_SLIP,
+                      slip_angle=-math.pi / 2)
+    beat = burst_train(case, 20, [(0x50, 4095, 3, Channel(gain=0.9, phase=math.pi, snr_db=24)),
+                                  (0x51, 4095, 10, Channel(gain=0.9, phase=0.0, snr_db=24,
+                                                           slip_symbol=2000, slip_angle=math.pi / 2)),
+                                  (QUARTER_ONU, 2400, 0, quarter)])
+    assert beat - cpr.MIN_GAP + TAIL + cpr.WRITE_BACK <= case.cycles
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.CORRECTIONS)
     case.op(AFTER, True, cpr.HOP_LOOP, cpr.CORRECTIONS, 0x1234)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.CORRECTIONS)
+    if gap_start is None:
+        case.simulate(check_landing=False)
+        first = quarter_corrections(case)[0][0]
+        return case_dr4_quadrant(first + 1 + cpr.TAP_LEAD)
+    case.valid[gap_start:gap_start + QUARTER_GAP] = False
+    case.checks.append(check_quarter_gap)
     return case
+
+
+def quarter_corrections(case):
+    burst = burst_of(case, QUARTER_ONU)
+    return [(cycle, event.correction) for cycle, (_, event) in sorted(case.trace.updates.items())
+            if burst.first_beat <= cycle <= burst.last_beat + cpr.LAST_UPDATE and event.correction]
+
+
+def check_quarter_gap(case):
+    burst = burst_of(case, QUARTER_ONU)
+    found = quarter_corrections(case)
+    gap_start = found[0][0] + 1 + cpr.TAP_LEAD
+    slip_beat = burst.first_beat + QUARTER_SLIP // 16
+    assert [value for _, value in found] == [1, 3], "quarter-turn corrections"
+    assert gap_start + 8 <= slip_beat <= gap_start + QUARTER_GAP - 8, "slip outside the gap"
+    assert case.valid[gap_start - 1] and not case.valid[gap_start], "gap placement"
+    assert found[1][0] >= gap_start + QUARTER_GAP + 2 * 7 + cpr.GRADIENT_DELAY, "second correction too early"
 
 
 OFFSETS = (0.0, 0.5e9, 1.0e9)
@@ -502,8 +619,186 @@ def rounding_samples(seed, first, second):
     return samples, sent
 
 
+# Rounding rule at both gain shifts from 0 to 15
+ROUNDING_SWEEP_ONU = 0xC0
+
+
+def sweep_errors(shift):
+    """Phase errors of beat 0 (positive) and beat 1 (negative): 3/2 and 1/2 of the shift's step,
+    ties of the rounding rule from shift 5 up. Below that no phase error ties, since every one is a
+    multiple of 16."""
+    if shift >= 5:
+        return 3 << (shift - 1), 1 << (shift - 1)
+    return 80, 48
+
+
+def nearest(value, shift):
+    magnitude = (abs(value) + ((1 << shift) >> 1)) >> shift
+    return magnitude if value >= 0 else -magnitude
+
+
+def rounding_sweep(case, rng, beat):
+    for shift in range(16):
+        onu = ROUNDING_SWEEP_ONU + shift
+        case.describe(onu, Descriptor(seed=onu, kp_shift=shift, ki_shift=shift, mu_pilot=2,
+                                      mu_decision=8, modulation=1, error_mode=0))
+        first, second = sweep_errors(shift)
+        samples = np.zeros((32, 4), dtype=np.int64)
+        samples[0] = [64 * sign for sign in pilot_signs(onu, 1)[0]]
+        samples[1:16] = phase_error_lanes(rng, first, 15)
+        samples[16:32] = phase_error_lanes(rng, -second, 16)
+        beat = directed_burst(case, beat, onu, samples)
+    case.checks.append(check_rounding_sweep)
+    return beat
+
+
+def check_rounding_sweep(case):
+    for shift in range(16):
+        final = burst_of(case, ROUNDING_SWEEP_ONU + shift).final
+        first, second = sweep_errors(shift)
+        term_first = nearest(first, shift)
+        term_second = nearest(-second, shift)
+        acc = (256 * (term_first + term_second) + 16 * term_first) & 0xFFFFFFFF
+        frequency = (term_first + term_second) & 0xFFFFFFFF
+        assert (final.acc, final.frequency) == (acc, frequency), f"rounding sweep shift {shift}"
+
+
+# Pilot correlations on and next to the boundary between two quadrants. The other polarization's
+# quadrant is the one across the boundary, so the R2-3 discard, and with it the tap update,
+# follows the boundary decision. Magnitudes are 4 modulo 8, so bit 2 is set in both signs.
+TIE_ONU = 0x74
+TIE_MAGNITUDES = (68, 20, 116, 44, 92, 28, 76, 52, 100, 36, 124, 60, 84, 108)
+TIE_PER_BURST = 7
+TIE_DISCARDED = 8
+
+
+def tie_correlations(magnitude):
+    """(C_X, C_Y) pairs: exact ties first (kept), then the quadrature axis ahead by 2 (discarded)."""
+    far = 128
+    near = magnitude + 2
+    m = magnitude
+    return (((m, -m), (0, -far)), ((0, -far), (m, -m)),
+            ((-m, m), (0, far)), ((0, far), (-m, m)),
+            ((-m, -m), (0, -far)), ((0, -far), (-m, -m)),
+            ((m, m), (0, far)), ((0, far), (m, m)),
+            ((m, -near), (0, -far)), ((0, -far), (m, -near)),
+            ((-m, near), (0, far)), ((0, far), (-m, near)),
+            ((-m, -near), (0, -far)), ((m, near), (0, far)))
+
+
+def pilot_sample(correlation, signs):
+    """Received pilot of one polarization whose correlation with the reference is correlation."""
+    c_i, c_q = correlation
+    s_i, s_q = signs
+    return [(c_i * s_i - c_q * s_q) // 2, (c_i * s_q + c_q * s_i) // 2]
+
+
+def tie_burst_onus():
+    return [TIE_ONU + index for index in range(2 * cpr.GROUPS)]
+
+
+def quadrant_ties(case, rng, beat):
+    for index, onu in enumerate(tie_burst_onus()):
+        group, half = divmod(index, 2)
+        seed = 0x300 + 29 * index
+        case.describe(onu, DEFAULT_16QAM._replace(seed=seed))
+        signs = pilot_signs(seed, 8)
+        samples = constellation(rng, 256, 0)
+        for pilot in range(8):
+            if pilot < TIE_PER_BURST:
+                config = TIE_PER_BURST * half + pilot
+                magnitude = TIE_MAGNITUDES[(config + 3 * group) % len(TIE_MAGNITUDES)]
+                corr_x, corr_y = tie_correlations(magnitude)[config]
+                sample = pilot_sample(corr_x, signs[pilot][:2]) + pilot_sample(corr_y, signs[pilot][2:])
+            else:
+                sample = [64 * sign for sign in signs[pilot]]
+            samples[cpr.PILOT_SPACING * pilot] = sample
+        beat = directed_burst(case, beat, onu, samples, lane0=cpr.LANES * group + 1 + half)
+    case.checks.append(check_quadrant_ties)
+    return beat
+
+
+def check_quadrant_ties(case):
+    for index, onu in enumerate(tie_burst_onus()):
+        burst = burst_of(case, onu)
+        for pilot in range(TIE_PER_BURST):
+            config = TIE_PER_BURST * (index % 2) + pilot
+            cycle = burst.first_beat + 2 * pilot + cpr.GRADIENT_DELAY
+            _, event = case.trace.updates[cycle]
+            assert event.discarded == (config >= TIE_DISCARDED), f"tie burst {onu:#x} pilot {pilot}"
+
+
+# All eight taps at one end of their range and a pilot error that drives every one of them further
+# out. The pilot references of the seeds are all +1 and all -1, and the only other samples are zero.
+# With taps near -2-2j (+2+2j) the pilot lane's X and Y samples (-8, 0) ((8, 0)) times the pilot
+# sign give y = 32(1+j) times that sign, an error of -32(1+j) and gradient terms of +-256.
+TAP_LIMIT_ONU = 0x7C
+TAP_LIMITS = ((-32768, 0x07C, -8), (32767, 0x57D, 8))
+
+
+def tap_limits(case, beat):
+    for index, (limit, seed, level) in enumerate(TAP_LIMITS):
+        onu = TAP_LIMIT_ONU + index
+        case.describe(onu, DEFAULT_16QAM._replace(seed=seed))
+        case.preload(onu, [limit] * 8, 0, 0)
+        sign = pilot_signs(seed, 1)[0][0]
+        assert pilot_signs(seed, 1)[0] == [sign] * 4
+        samples = np.zeros((17, 4), dtype=np.int64)
+        samples[0] = [sign * level, 0, sign * level, 0]
+        beat = directed_burst(case, beat, onu, samples)
+    case.checks.append(check_tap_limits)
+    return beat
+
+
+def check_tap_limits(case):
+    for index, (limit, _, _) in enumerate(TAP_LIMITS):
+        burst = burst_of(case, TAP_LIMIT_ONU + index)
+        state, event = case.trace.updates[burst.first_beat + cpr.GRADIENT_DELAY]
+        assert not event.discarded and state.taps == [limit] * 8 == burst.final.taps, f"tap limit {limit}"
+
+
+# Taps near 2+2j and full-scale samples: every butterfly output component saturates at 511 and at
+# -512 in every lane over four beats, and every soft symbol clips
+OUTPUT_LIMIT_ONU = 0x7E
+OUTPUT_PATTERNS = ((127, -128), (-128, 127), (127, 127), (-128, -128))
+OUTPUT_BEATS = 4
+
+
+def output_limits(case, beat):
+    onu = OUTPUT_LIMIT_ONU
+    case.describe(onu, DEFAULT_16QAM._replace(seed=0x7E7, modulation=1))
+    case.preload(onu, [32767] * 8, 0, 0)
+    samples = np.zeros((16 * OUTPUT_BEATS, 4), dtype=np.int64)
+    for symbol in range(len(samples)):
+        pattern = OUTPUT_PATTERNS[(symbol + (symbol >> 4)) % len(OUTPUT_PATTERNS)]
+        samples[symbol] = pattern + pattern
+    beat = directed_burst(case, beat, onu, samples)
+    case.checks.append(check_output_limits)
+    return beat
+
+
+def check_output_limits(case):
+    burst = burst_of(case, OUTPUT_LIMIT_ONU)
+    soft = np.array([case.trace.outputs[cycle + cpr.LATENCY].data
+                     for cycle in range(burst.first_beat, burst.last_beat + 1)])
+    assert np.all(np.max(soft, axis=0) == 127) and np.all(np.min(soft, axis=0) == -128), "output limits"
+
+
+CLIP_CLEAR_DATA = (0xFFFFFFEF, 0x00000000, 0xA5A55A5A, 0x5A5AA5A5)
+
+
+def clip_clear(case):
+    """Each group's clip counter: read, clear by a write, read zero."""
+    for group in range(cpr.GROUPS):
+        hop = 1 + group
+        case.op(AFTER, False, hop, cpr.CLIP_COUNT)
+        case.op(AFTER, True, hop, cpr.CLIP_COUNT, CLIP_CLEAR_DATA[group])
+        case.op(AFTER, False, hop, cpr.CLIP_COUNT)
+
+
 def case_dr7_rounding():
-    case = Case("dr7_rounding", 107, 220)
+    case = Case("dr7_rounding", 107, 2000)
+    rng = np.random.default_rng(1107)
     descriptor = Descriptor(seed=0, kp_shift=6, ki_shift=5, mu_pilot=2, mu_decision=8,
                             modulation=1, error_mode=0)
     beat = 20
@@ -513,11 +808,33 @@ def case_dr7_rounding():
         samples, sent = rounding_samples(onu, first, second)
         case.grant(beat - 20, onu, 17, start=16 * beat, descriptor=own, samples=samples, sent=sent)
         beat += 1 + cpr.MIN_GAP
+    beat = rounding_sweep(case, rng, beat)
+    beat = quadrant_ties(case, rng, beat)
+    beat = tap_limits(case, beat)
+    beat = output_limits(case, beat)
+    case.resize(beat - cpr.MIN_GAP + cpr.WRITE_BACK + TAIL)
+
     for onu, _, _ in ROUNDING_PAIRS:
         case.select(AFTER, onu)
         case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_LO)
         case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_HI)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_A_LO)
+    for shift in range(16):
+        case.select(AFTER, ROUNDING_SWEEP_ONU + shift)
+        case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_LO)
+        case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_HI)
+    for onu in tie_burst_onus():
+        case.select(AFTER, onu)
+        case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_A_LO)
+    for index in range(len(TAP_LIMITS)):
+        case.select(AFTER, TAP_LIMIT_ONU + index)
+        for address in range(cpr.STATE_A_LO, cpr.STATE_B_HI + 1):
+            case.op(AFTER, False, cpr.HOP_LOOP, address)
+    case.select(AFTER, OUTPUT_LIMIT_ONU)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_A_LO)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_LO)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_HI)
+    clip_clear(case)
     return case
 
 
@@ -555,7 +872,49 @@ def case_dr8_registers():
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
     case.select(AFTER, 0x80)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
+    register_decode(case)
+    for onu in UNUSED_ONUS:
+        case.select(AFTER, onu)
+        case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
     return case
+
+
+# Register decode: every address one bit away from a node's registers answers "no such register",
+# and ID writes echo their data
+ID_WRITE_DATA = (0xFFFFFFEF, 0x00000000, 0xA5A55A5A, 0x5A5AA5A5, 0x12345678, 0xEDCBA987)
+UNKNOWN_WRITE_DATA = 0xC3C3E13C
+
+# ONUs without a burst in the case, whose state-valid bits stay clear through the write-backs
+UNUSED_ONUS = (0x00, 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x7F, 0x9B, 0xBF, 0xDF, 0xEF, 0xF7,
+               0xFB, 0xFD, 0xFE, 0xFF)
+
+
+def node_registers(hop):
+    if hop == cpr.HOP_TOP:
+        return (cpr.ID, cpr.GRANT_DROPS, cpr.BURSTS)
+    if hop < cpr.HOP_LOOP:
+        return (cpr.ID, cpr.CLIP_COUNT)
+    return tuple(range(cpr.ID, cpr.CORRECTIONS + 1))
+
+
+def unknown_addresses(registers):
+    near = {address ^ (1 << bit) for address in registers for bit in range(8)}
+    return sorted(near - set(registers))
+
+
+def register_decode(case):
+    for hop in range(cpr.HOP_LOOP + 1):
+        case.op(AFTER, True, hop, cpr.ID, ID_WRITE_DATA[hop])
+        unknown = unknown_addresses(node_registers(hop))
+        for address in unknown:
+            case.op(AFTER, False, hop, address)
+        case.op(AFTER, True, hop, unknown[-1], UNKNOWN_WRITE_DATA)
+
+    # requests past the last node come out unanswered with their data
+    for hop in (cpr.HOP_LOOP + 1, cpr.HOP_LOOP + 2):
+        case.op(AFTER, False, hop, cpr.CLIP_COUNT)
+        for data in ID_WRITE_DATA[:3]:
+            case.op(AFTER, True, hop, cpr.ID, data)
 
 
 def case_dr10_carry():

@@ -164,6 +164,7 @@ module cpr_tb;
   bit     core_reset_ring_on = 1'b0;
   bit     reset_together_on  = 1'b0;
   int     error_count        = 0;
+  string  first_failure      = "";
 
   // case vectors
   logic [31:0]            count_words [int];
@@ -263,6 +264,9 @@ module cpr_tb;
 
   function automatic void fail(input string text);
     error_count++;
+    if (first_failure == "") begin
+      first_failure = $sformatf("[%s] (%s) %s", phase, stamp(), text);
+    end
     if (error_count <= ERROR_PRINT) begin
       $display("ERROR [%s] (%s) %s", phase, stamp(), text);
     end else if (error_count == ERROR_PRINT + 1) begin
@@ -624,6 +628,10 @@ module cpr_tb;
     end
     $display("MISMATCH stream cycle %0d (clk %0d, %0.3f ns), got/expected:%s", stream_index, cyc, $realtime,
              text);
+    if (first_failure == "") begin
+      first_failure = $sformatf("[%s] case %s stream cycle %0d differs from expect.hex:%s", phase, case_name,
+                                stream_index, text);
+    end
   endfunction
 
   // ==========================================================================
@@ -1286,6 +1294,59 @@ module cpr_tb;
     end
     note($sformatf("accesses across a core reset: %0d answered done, %0d not ready", answered_done,
                    answered_not_ready));
+    phase_nodes_in_core_reset();
+  endtask
+
+  // ==========================================================================
+  // Every node while the core reset is held: core registers answer not ready
+  // ==========================================================================
+  task automatic node_in_core_reset(input logic write, input logic [2:0] hop, input logic [7:0] address,
+                                    input logic [31:0] data);
+    int      result;
+    packet_t response;
+    string   kind;
+    string   what;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    what = $sformatf("%s of hop %0d address %h in core reset", kind, hop, address);
+    ring_xfer(write, hop, address, data, result, response);
+    if (result != XFER_DONE) begin
+      fail($sformatf("%s: ring transfer %s", what, result == XFER_LOST ? "lost" : "timed out"));
+    end else if (header_ok(response, write, hop, address, what)) begin
+      if (response.status !== STATUS_NOT_READY) begin
+        fail($sformatf("%s: status %0d, expected not ready", what, response.status));
+      end else if (response.data !== (write ? data : 32'h0)) begin
+        fail($sformatf("%s: data %h, expected %h", what, response.data, write ? data : 32'h0));
+      end
+    end
+  endtask
+
+  task automatic phase_nodes_in_core_reset();
+    longint      start;
+    logic [7:0]  address;
+    phase = "every node in core reset";
+    core_step();
+    drive_rst_n = 1'b0;
+    start       = cyc;
+
+    // the nodes see the reset behind the partition registers and their synchronizers
+    repeat (8) core_step();
+    repeat (3) ring_step();
+    for (int hop = 0; hop <= 5; hop++) begin
+      address = (hop == 0) ? ADDR_GRANT_DROPS : ((hop == 5) ? ADDR_LOOP_CTRL : ADDR_CLIP_COUNT);
+      node_in_core_reset(1'b0, 3'(hop), address, 32'h0);
+      node_in_core_reset(1'b1, 3'(hop), address, 32'h0000_0000);
+      node_in_core_reset(1'b0, 3'(hop), 8'h0C, 32'h0);
+      ring_read_check(3'(hop), ADDR_ID, id_value(3'(hop)), $sformatf("ID of hop %0d in core reset", hop));
+    end
+    while (cyc - start < core_reset_cycles) core_step();
+    drive_rst_n = 1'b1;
+
+    // the write answered not ready never landed
+    read_ready_check(HOP_LOOP, ADDR_LOOP_CTRL, LOOP_CTRL_RESET, "LOOP_CTRL after the held core reset");
+    check_ids("after the held core reset");
   endtask
 
   // ==========================================================================
@@ -1572,8 +1633,8 @@ module cpr_tb;
   initial begin : watchdog
     wait (watchdog_ns > 0.0);
     #(watchdog_ns);
-    $display("BENCH FAIL: watchdog expired after %0.1f ns in phase %s (%0d errors so far)", watchdog_ns, phase,
-             error_count);
+    $display("BENCH FAIL: watchdog expired after %0.1f ns in phase %s (%0d errors so far)%s", watchdog_ns, phase,
+             error_count, first_failure == "" ? "" : {"; first failed check: ", first_failure});
     $error("watchdog expired");
     $finish;
   end
@@ -1707,7 +1768,8 @@ module cpr_tb;
     if (error_count == 0 && mismatch_cycles == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d stream cycles mismatch, %0d other errors", mismatch_cycles, error_count);
+      $display("BENCH FAIL: %0d stream cycles mismatch, %0d other errors; first failed check: %s", mismatch_cycles,
+               error_count, first_failure);
       $error("bench failed");
     end
     $finish;

@@ -31,7 +31,7 @@ model-check:
 check-cases:
 	rm -rf build/cases
 	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
-	diff -r -q tests/cases build/cases
+	diff -r -q -x floorplan_bad tests/cases build/cases
 
 # ============================================================================
 # Sign-off command
