@@ -13,7 +13,9 @@ CPR port tracker design review
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
-in runs/. A finding stays open until its test or run exists and passes. The findings are
+in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
+run named matches the reference model cycle for cycle and that the algorithm checks named
+pass (``make bench`` and ``make model-check`` at the commit of this table). The findings are
 listed below.
 
 .. list-table::
@@ -33,82 +35,82 @@ listed below.
      - Loop partition as a band between two rows of lane groups, buses on M6 over the lane groups,
        far groups' stage-2 and stage-7 registers in the centre channel.
      - top global route with the partition abstracts, SS setup of stages 2 to 3 and 6 to 7 (runs/)
-     - not run
+     - open: top global route not yet run
    * - DR-2
      - serious
      - The pilot seed lived only in the loop partition, and every pilot reference at the top was
        wrong.
      - Registered ``desc_`` output with the seed read at the load.
      - dr2_seeds
-     - not run
+     - passes
    * - DR-3
      - serious
      - The valid bit sat in the ring-written descriptor. Stored state was never used, or a first
        burst loaded unwritten rows.
      - 256-bit state-valid register, set by the write-back and by STATE_VALID.
      - dr3_state
-     - not run
+     - passes
    * - DR-4
      - serious
      - A lock half a turn away gives zero phase error, and every soft symbol came out negated.
        Pilots in flight reported a slip again.
      - Complex pilot correlation, quadrant judged against the phase the pilot beat used.
      - dr4_quadrant, check_algorithm.py
-     - not run
+     - passes
    * - DR-5
      - serious
      - Group gradients summed in different frames turned the update by 48 degrees at 500 MHz of
        offset.
      - Each lane de-rotates its sample by the group phase for the gradient.
      - dr5_offsets, check_algorithm.py
-     - not run
+     - taps converge at 0, 0.5 and 1 GHz; symbol errors at 0.5 and 1 GHz remain (listed)
    * - DR-6
      - serious
      - Start times on the port's own counter had no shared reference, and a core reset alone shifted
        later bursts by 16 symbols.
      - Delay counted from acceptance, with lead, order and gap rules and dropped grants counted.
      - dr6_grants, resets
-     - not run
+     - passes
    * - DR-7
      - serious
      - Rounding toward zero needs a sign-dependent constant, and adding the select in the ECO puts
        about 120 ps on a cycle-7 path.
      - Sign-selected pair registered at load in the base. The ECO changes only the pair.
      - dr7_rounding, ECO cycle-7 timing, cell count and equivalence with bit 2 at 0 (runs/)
-     - not run
+     - base mode passes; ECO mode open
    * - DR-8
      - serious
      - Ring and core copies of a register disagreed after one reset alone.
      - The core copy is the only one, status 2 while the core is in reset.
      - dr8_registers, resets, ring_traffic +ringresets
-     - not run
+     - passes
    * - DR-9
      - minor
      - An SRAM clocked every cycle takes about 3.9 mW against the 2 mW counted for IR.
      - Each SRAM is clocked only in its access cycles.
      - SRAM instance power and loop IR (runs/)
-     - not run
+     - open: no power run yet
    * - DR-10
      - minor
      - SRAM C could not hold three state fields, and a shorter stored phase is rounded at each
        write-back.
      - SRAM C holds acc and F, the frequency word is F[31:16].
      - dr10_carry
-     - not run
+     - passes
    * - DR-11
      - minor
      - At 90,000 cells a lane group the sizing rule picks LANES = 3 and 16.8 GBd, though the level
        would fit.
      - No change. The plan's size is the target, and a lower LANES is a listed miss.
      - trial cell counts per LANES (runs/)
-     - not run
+     - done (R01, LANES = 4)
    * - R2-1
      - serious
      - The update ``h + mu grad`` moves the taps along the gradient of the squared error, so they
        diverge from the first pilots on.
      - ``h - mu grad``.
      - review2, check_algorithm.py
-     - not run
+     - passes
    * - R2-2
      - serious
      - A correction from one pilot beat turned both polarizations when one pilot was disturbed or X
@@ -116,14 +118,14 @@ listed below.
      - Eight consecutive pilot beats with one nonzero quadrant in both polarizations. Four were
        not enough: one seed in 16 gave a false half turn with swapped polarizations.
      - review2, check_algorithm.py
-     - not run
+     - passes with 8 pilot beats
    * - R2-3
      - serious
      - Before the unwrap acted, pilots a quarter turn away pulled good taps toward the rotated
        solution.
      - Discard the gradient of a pilot beat whose pilots show one nonzero quadrant in both.
      - review2, check_algorithm.py
-     - not run
+     - passes
 
 2. Status
 =========
