@@ -64,7 +64,7 @@ signoff-early: place
 # Everything that runs on each landing
 # ============================================================================
 
-test: check-cases model-check fourstate signoff-bench check-floorplan-selftest place check-floorplan signoff-early
+test: check-cases model-check fourstate signoff-bench check-floorplan-selftest place check-floorplan scan-shift-selftest scan-shift signoff-early
 
 ci: test
 
@@ -96,3 +96,4 @@ include tools/sim.mk
 picture: $(FLOW)/cpr_top/place.def
 	QT_QPA_PLATFORM=offscreen LEVEL=cpr_top DEF=$< PICTURE=$(CURDIR)/doc/images/cpr_top_placed.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1
+include tools/scan.mk
