@@ -29,7 +29,7 @@ model-check:
 
 # The committed cases are exactly what the generator writes.
 check-cases:
-	rm -rf build/cases
+	rm -rf build/cases && mkdir -p build
 	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
 	diff -r -q -x floorplan_bad tests/cases build/cases
 
