@@ -100,7 +100,9 @@
   "model": "model/cpr_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "cpr_lane_group",
+    "cpr_loop"
   ],
   "platform": "asap7",
   "flow": {
