@@ -300,7 +300,9 @@ def check_loop_macros(report, design, macros, settings):
         report.check("macro centre", abs(span - (x0 + x1) / 2) <= 1.0, f"SRAM row centred at {span:.1f} um, die centre {(x0 + x1) / 2:.1f} um")
 
     keep_out = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in (box_of(c, macros) for c in blocks.values())]
-    under = [(b[0], y0, b[2], b[1]) for b in (box_of(c, macros) for c in blocks.values())]
+    # Rows under an SRAM must be blocked only where the corridor beneath it is
+    # too short for taps (under 14 um); a taller corridor keeps its rows.
+    under = [(b[0], y0, b[2], b[1]) for b in (box_of(c, macros) for c in blocks.values()) if b[1] - y0 < 14.0]
     rows_in = sum(1 for r in design["rows"] if any(overlaps((r[0], r[1], r[2], r[1] + 0.27), k) for k in keep_out + under))
     report.check("blocked rows", rows_in == 0, f"{rows_in} rows inside the SRAMs' halo or under them")
     cells_in = 0
