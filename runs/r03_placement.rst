@@ -9,13 +9,13 @@ R03 Every level through placement
 placement on every level. Every level meets setup at SS with scan flops, derates and
 uncertainty. The hold figures are before the clock tree and before any hold repair.
 
-=================  ==========  ===========  ============  ========  ========  =========
-Level              Placed      SLVT share   Outline (um)  Util      WNS (ps)  Hold (ps)
-=================  ==========  ===========  ============  ========  ========  =========
-cpr_lane_group     61,871      24.0%        190.9 x 62.6  66.8%     +5.2      -10.8
-cpr_loop           55,669      28.4%        342.1 x 45.4  62.4%     +12.5     -9.0
-cpr_top            20,589      6.0%         414.7 x 207.4 n/a       +23.0     -8.7
-=================  ==========  ===========  ============  ========  ========  =========
+=================  ==========  ===========  =============  ========  ========  =========
+Level              Placed      SLVT share   Outline (um)   Util      WNS (ps)  Hold (ps)
+=================  ==========  ===========  =============  ========  ========  =========
+cpr_lane_group     61,871      24.0%        190.9 x 62.6   66.8%     +5.2      -10.8
+cpr_loop           55,669      28.4%        342.1 x 45.4   62.4%     +12.5     -9.0
+cpr_top            20,589      6.0%         414.7 x 207.4  n/a       +23.0     -8.7
+=================  ==========  ===========  =============  ========  ========  =========
 
 The worst paths are a gradient product into its register in the lane group, a tap rotation
 sum into ``tapN_h`` in the loop partition, and ``grant_data`` into the scheduler at the top.

@@ -75,5 +75,26 @@ router DRC counts are blank until the run reaches global and detailed routing.
      - 66,341
      - r03_placement.rst
 
+   * - R04
+     - model
+     - algorithm checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - r04_unwrap_pilots.rst
+   * - R05
+     - every level
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - r05_mutants.rst
+
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.
