@@ -37,9 +37,13 @@ The figures come from commit 096a3d0 and the runs recorded after it.
 
 The design is **not signed off**. The RTL, the reference model, the bench and the flow through
 detailed placement are in place at full size, and every bench run matches the model cycle for
-cycle. Clock trees, routing, GDS, the full sign-off runs and the ECO are still open. Every known
-miss is listed with its figure in `signoff/pending`, including two algorithm checks at 0.5 and
-1 GHz of frequency offset that fail because the lanes of a group share one phase.
+cycle. The sign-off command's lock, design, bench and mutant checks pass at every level
+(mutants 27, 29 and 28 of 30 caught, run R05), and its coverage check gives 99.7% of lines and
+99.5% of branches over the whole RTL. The scan shift simulation passes on all 42 chains and
+the four-state reset simulation finds no unknown control output. Clock trees, routing, GDS,
+the full sign-off runs and the ECO are still open. Every known miss is listed with its figure
+in `signoff/pending`, including two algorithm checks at 0.5 and 1 GHz of frequency offset that
+fail because the lanes of a group share one phase.
 
 ## Using the repository
 
@@ -50,7 +54,8 @@ The test command, which CI runs, is
 It checks that the committed bench cases are what the model generates, runs the algorithm checks,
 the four-state reset simulation and the sign-off command's lock, design, bench and mutant checks
 for every level, places every level at full size, holds the placement to the floorplan and scan
-targets, and runs the sign-off command's early checks on each placed level. `make place` builds
+targets, shifts a pattern through every scan chain, and runs the sign-off command's early checks
+on each placed level. It takes about 40 minutes on 15 cores. `make place` builds
 through detailed placement; `make bench` runs the bench alone in Verilator.
 
 Tools needed: the sign-off command `signoff`, Verilator 5, Yosys, OpenROAD, Python 3.11 with
