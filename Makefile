@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, floorplan and placement of the three levels
+# Synthesis, placement, routing and views of the three levels
 # ============================================================================
 
 SHELL       := /bin/bash
@@ -20,9 +20,14 @@ SETTINGS := flow/open.tcl flow/settings/asap7.tcl flow/settings/plan.tcl
 # Stages
 # ============================================================================
 
-STAGES_cpr_lane_group := floorplan taps grid pins scan_swap global_place scan_stitch detail_place
-STAGES_cpr_loop       := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place
-STAGES_cpr_top        := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place
+ROUTE_STAGES := port_buffers cts global_route detail_route eco final
+
+STAGES_cpr_lane_group := floorplan taps grid pins scan_swap global_place scan_stitch detail_place $(ROUTE_STAGES)
+STAGES_cpr_loop       := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place $(ROUTE_STAGES)
+STAGES_cpr_top        := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place $(ROUTE_STAGES)
+
+BLOCKS   := cpr_lane_group cpr_loop
+CORNERS  := ss tt ff
 
 # Inputs beyond the previous stage's database
 INPUTS_cpr_lane_group_floorplan := $(FLOW)/cpr_lane_group/synth.v
@@ -31,6 +36,12 @@ INPUTS_cpr_loop_pins            := $(FLOW)/cpr_lane_group/outline.tcl
 INPUTS_cpr_top_floorplan        := $(FLOW)/cpr_top/synth.v \
                                    $(foreach block,cpr_lane_group cpr_loop,$(FLOW)/$(block)/$(block).lef $(FLOW)/$(block)/$(block)_ss.lib)
 INPUTS_cpr_top_scan_swap        := $(foreach block,cpr_lane_group cpr_loop,$(FLOW)/$(block)/$(block)_ss.lib)
+
+# The top's stages from the tree on time both corners of the routed blocks,
+# and its GDS takes in theirs.
+$(foreach stage,cts global_route detail_route eco final,\
+  $(eval INPUTS_cpr_top_$(stage) := $(foreach block,$(BLOCKS),$(FLOW)/$(block)/$(block)_ss.lib $(FLOW)/$(block)/$(block)_ff.lib)))
+INPUTS_cpr_top_gds := $(foreach block,$(BLOCKS),$(FLOW)/$(block)/final.gds)
 
 # ============================================================================
 # Content stamps
@@ -51,10 +62,26 @@ FORCE:
 include tools/tools.mk
 
 # ============================================================================
+# Stream to GDS
+# ============================================================================
+
+STREAM_VERSION := $(shell klayout -v 2>/dev/null)
+
+# $(call stream,LEVEL)
+define stream
+klayout -zz -rd def_file=$(FLOW)/$(1)/final.def -rd sources=$(FLOW)/$(1)/final.sources -rd out=$(FLOW)/$(1)/final.gds \
+  -r flow/gds.py 2>&1 | tee $(FLOW)/$(1)/logs/gds.log
+endef
+
+# ============================================================================
 # Rules by level
 # ============================================================================
 
 stage_out = $(FLOW)/$(1)/$(if $(filter detail_place,$(2)),place,$(2)).odb
+
+# Files that a stage writes beside its database
+stage_extra = $(if $(filter detail_place,$(2)),$(FLOW)/$(1)/place.def) \
+              $(if $(filter final,$(2)),$(addprefix $(FLOW)/$(1)/final.,def v spef sources))
 
 # $(call synth_rules,LEVEL)
 define synth_rules
@@ -72,20 +99,41 @@ define stage_rules
 $(FLOW)/$(1)/$(2).hash: $(3) $(INPUTS_$(1)_$(2)) flow/$(2).tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc FORCE
 	$$(call stamp,$(FLOW)/$(1)/$(2).hash,$(3) $(INPUTS_$(1)_$(2)) flow/$(2).tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc,$(LAYOUT_VERSION))
 
-$(call stage_out,$(1),$(2)) $(if $(filter detail_place,$(2)),$(FLOW)/$(1)/place.def) &: $(FLOW)/$(1)/$(2).hash
+$(call stage_out,$(1),$(2)) $(call stage_extra,$(1),$(2)) &: $(FLOW)/$(1)/$(2).hash
 	$$(call layout,$(1),flow/$(2).tcl,$(3),$(call stage_out,$(1),$(2)),constraints/$(1).func.sdc,$(2))
 endef
 
-# $(call abstract_rules,LEVEL): the placed partition's LEF and slow timing view.
-# The view's constraints drop the port drivers, which would count the
-# driver's delay into every arc.
-define abstract_rules
-$(FLOW)/$(1)/abstract.hash: $(FLOW)/$(1)/place.odb flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc FORCE
-	$$(call stamp,$(FLOW)/$(1)/abstract.hash,$(FLOW)/$(1)/place.odb flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc,$(LAYOUT_VERSION))
+# $(call gds_rules,LEVEL): the final DEF streamed with the cells' layouts
+define gds_rules
+$(FLOW)/$(1)/gds.hash: $(FLOW)/$(1)/final.def $(FLOW)/$(1)/final.sources $(INPUTS_$(1)_gds) flow/gds.py FORCE
+	$$(call stamp,$(FLOW)/$(1)/gds.hash,$(FLOW)/$(1)/final.def $(FLOW)/$(1)/final.sources $(INPUTS_$(1)_gds) flow/gds.py,$(STREAM_VERSION))
 
-$(FLOW)/$(1)/$(1).lef $(FLOW)/$(1)/$(1)_ss.lib &: $(FLOW)/$(1)/abstract.hash
-	grep -v '^set_driving_cell' constraints/$(1).func.sdc > $(FLOW)/$(1)/views.sdc
-	$$(call layout,$(1),flow/abstract.tcl,$(FLOW)/$(1)/place.odb,,$(FLOW)/$(1)/views.sdc,abstract)
+$(FLOW)/$(1)/final.gds: $(FLOW)/$(1)/gds.hash
+	$$(call stream,$(1))
+endef
+
+# $(call view_rules,LEVEL): the routed partition's LEF and one timing view a
+# corner, each in a session of its own. The views' constraints drop the port
+# drivers, which would count the driver's delay into every arc.
+define view_rules
+$(FLOW)/$(1)/views.hash: $(FLOW)/$(1)/final.odb $(FLOW)/$(1)/final.spef flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc FORCE
+	$$(call stamp,$(FLOW)/$(1)/views.hash,$(FLOW)/$(1)/final.odb $(FLOW)/$(1)/final.spef flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc,$(LAYOUT_VERSION))
+
+$(FLOW)/$(1)/views.sdc: constraints/$(1).func.sdc
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(FLOW)/$(1)/$(1).lef $(FLOW)/$(1)/$(1)_ss.lib: export VIEW_CORNER := ss
+$(FLOW)/$(1)/$(1)_tt.lib: export VIEW_CORNER := tt
+$(FLOW)/$(1)/$(1)_ff.lib: export VIEW_CORNER := ff
+
+$(FLOW)/$(1)/$(1).lef $(FLOW)/$(1)/$(1)_ss.lib &: $(FLOW)/$(1)/views.hash $(FLOW)/$(1)/views.sdc
+	$$(call layout,$(1),flow/abstract.tcl,$(FLOW)/$(1)/final.odb,,$(FLOW)/$(1)/views.sdc,view_ss)
+
+$(FLOW)/$(1)/$(1)_tt.lib: $(FLOW)/$(1)/views.hash $(FLOW)/$(1)/views.sdc
+	$$(call layout,$(1),flow/abstract.tcl,$(FLOW)/$(1)/final.odb,,$(FLOW)/$(1)/views.sdc,view_tt)
+
+$(FLOW)/$(1)/$(1)_ff.lib: $(FLOW)/$(1)/views.hash $(FLOW)/$(1)/views.sdc
+	$$(call layout,$(1),flow/abstract.tcl,$(FLOW)/$(1)/final.odb,,$(FLOW)/$(1)/views.sdc,view_ff)
 endef
 
 previous_stage = $(if $(filter 1,$(2)),,$(call stage_out,$(1),$(word $(shell expr $(2) - 1),$(STAGES_$(1)))))
@@ -93,7 +141,8 @@ level_stages   = $(foreach index,$(shell seq 1 $(words $(STAGES_$(1)))),$(eval $
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call level_stages,$(level)))
-$(foreach level,cpr_lane_group cpr_loop,$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+$(foreach level,$(BLOCKS),$(eval $(call view_rules,$(level))))
 
 $(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
 
@@ -101,16 +150,25 @@ $(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
 # Targets
 # ============================================================================
 
-.PHONY: synth place check-floorplan check-floorplan-selftest
-.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS))
+.PHONY: synth place route check-floorplan check-floorplan-selftest
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
 
-place-cpr_lane_group: $(FLOW)/cpr_lane_group/place.def $(FLOW)/cpr_lane_group/cpr_lane_group.lef
-place-cpr_loop:       $(FLOW)/cpr_loop/place.def $(FLOW)/cpr_loop/cpr_loop.lef
+# The top is placed with the routed partitions' views.
+place-cpr_lane_group: $(FLOW)/cpr_lane_group/place.def
+place-cpr_loop:       $(FLOW)/cpr_loop/place.def
 place-cpr_top:        $(FLOW)/cpr_top/place.def
 
 place: place-cpr_lane_group place-cpr_loop place-cpr_top
+
+level_views = $(FLOW)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(FLOW)/$(1)/$(1)_$(corner).lib)
+
+route-cpr_lane_group: $(FLOW)/cpr_lane_group/final.def $(FLOW)/cpr_lane_group/final.gds $(call level_views,cpr_lane_group)
+route-cpr_loop:       $(FLOW)/cpr_loop/final.def $(FLOW)/cpr_loop/final.gds $(call level_views,cpr_loop)
+route-cpr_top:        $(FLOW)/cpr_top/final.def $(FLOW)/cpr_top/final.gds
+
+route: route-cpr_lane_group route-cpr_loop route-cpr_top
 
 # The placed levels against the floorplan and scan plan
 check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)

@@ -37,11 +37,11 @@ check-cases:
 # Sign-off command
 # ============================================================================
 
-# The three levels run side by side, four threads each.
+# The three levels run side by side, three threads each.
 signoff-bench:
 	mkdir -p build/signoff
 	for level in $(LEVELS_SIGNOFF); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 4 \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 3 \
 	    --out build/signoff/$$level.bench > build/signoff/$$level.bench.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -64,7 +64,15 @@ signoff-early: place
 # Everything that runs on each landing
 # ============================================================================
 
-test: check-cases model-check fourstate signoff-bench check-floorplan-selftest place check-floorplan scan-shift-selftest scan-shift signoff-early
+# Every routed level's slack, rule markers, antennas and electrical limits;
+# a miss fails unless signoff/pending lists it.
+.PHONY: route-check
+route-check: route
+	status=0; for level in $(LEVELS); do \
+	  python3 scripts/check_route.py $$level $(FLOW)/$$level signoff/pending || status=1; \
+	done; exit $$status
+
+test: check-cases model-check fourstate signoff-bench check-floorplan-selftest place check-floorplan route-check scan-shift-selftest scan-shift signoff-early
 
 ci: test
 

@@ -17,18 +17,23 @@ set SC_LEF   [list \
   $PLATFORM_DIR/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 ]
 
-# Slow corner, three threshold flavours
-set LIB_FILES {}
-foreach flavour {RVT LVT SLVT} {
-  lappend LIB_FILES \
-    $LIB_DIR/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
-    $LIB_DIR/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-    $LIB_DIR/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
-    $LIB_DIR/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-    $LIB_DIR/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+# Cells by corner, three threshold flavours each; synthesis and placement
+# take the slow corner.
+foreach corner {ss tt ff} {
+  set tag [string toupper $corner]
+  set CORNER_LIBS($corner) {}
+  foreach flavour {RVT LVT SLVT} {
+    lappend CORNER_LIBS($corner) \
+      $LIB_DIR/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
+      $LIB_DIR/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+      $LIB_DIR/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
 }
+set LIB_FILES $CORNER_LIBS(ss)
 
-# SRAM macros, typical view only
+# SRAM macros, typical view only, which serves every corner
 set SRAM_LEF [list \
   $PLATFORM_DIR/lef/fakeram_256x64.lef \
   $PLATFORM_DIR/lef/fakeram7_256x32.lef \
@@ -63,6 +68,36 @@ set ROW_HEIGHT   0.27
 set WIDTH_STEP   0.432
 set HEIGHT_STEP  2.16
 set CORE_MARGIN  1.08
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# Port buffer of every level
+set PORT_BUFFER BUFx4_ASAP7_75t_R
+
+# Low-threshold buffers keep the insertion delay short; the flops are mostly
+# regular threshold, and the tree holds few cells.
+set CTS_BUFFERS     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+
+# ============================================================================
+# Routing, fill and layout
+# ============================================================================
+
+set RCX_RULES  $PLATFORM_DIR/rcx_patterns.rules
+# Each threshold flavour needs fillers of its own implant.
+set FILL_CELLS {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set LAYER_MAP  $PLATFORM_DIR/KLayout/asap7.lyt
+set SC_GDS [list \
+  $PLATFORM_DIR/gds/asap7sc7p5t_28_R_220121a.gds \
+  $PLATFORM_DIR/gds/asap7sc7p5t_28_L_220121a.gds \
+  $PLATFORM_DIR/gds/asap7sc7p5t_28_SL_220121a.gds \
+]
+
+# ============================================================================
+# Rows and signal layers
+# ============================================================================
 
 # Tap spacing and the signal floor
 set TAP_DISTANCE      25

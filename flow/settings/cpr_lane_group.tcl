@@ -55,3 +55,23 @@ set SCAN_ENABLE_FANOUT 24
 # ============================================================================
 
 set PLACE_DENSITY 0.72
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk wires on M4 and M5 (horizontal, vertical), as the estimate assumes.
+# The skew bound keeps every port register within the sign-off window of the
+# mean arrival.
+set CLOCK_LAYERS         {M4 M5}
+set CTS_MAX_SKEW         25
+set CTS_MAX_SLEW         50
+set CTS_CLUSTER_SIZE     30
+set CTS_CLUSTER_DIAMETER 25
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set SETUP_MARGIN 0
+set HOLD_MARGIN  10

@@ -87,3 +87,32 @@ set SCAN_ENABLE_FANOUT 24
 # ============================================================================
 
 set PLACE_DENSITY 0.68
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk wires on M6 and M5 (horizontal, vertical), as the estimate assumes.
+set CLOCK_LAYERS         {M6 M5}
+set CTS_MAX_SKEW         25
+set CTS_MAX_SLEW         50
+set CTS_CLUSTER_SIZE     30
+set CTS_CLUSTER_DIAMETER 25
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# The SRAM inputs need 50 ps of hold at every corner, from a view that is
+# typical only; the partition keeps more hold margin than the lane group.
+set SETUP_MARGIN 0
+set HOLD_MARGIN  15
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
+
+# Buffer beside each SRAM's clock pin, this far outside the SRAM, um
+set MACRO_CLOCK_PIN    clk
+set MACRO_CLOCK_BUFFER BUFx8_ASAP7_75t_L
+set MACRO_CLOCK_OFFSET 1.5

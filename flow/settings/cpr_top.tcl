@@ -85,3 +85,23 @@ set SCAN_ENABLE_FANOUT 24
 # ============================================================================
 
 set PLACE_DENSITY 0.60
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Trunk wires on M6 and M7 (horizontal, vertical), over the partitions. The
+# partitions' clock pins count with the insertion delay that their views
+# give, so their registers and the top's are balanced.
+set CLOCK_LAYERS         {M6 M7}
+set CTS_MAX_SKEW         25
+set CTS_MAX_SLEW         50
+set CTS_CLUSTER_SIZE     30
+set CTS_CLUSTER_DIAMETER 25
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+set SETUP_MARGIN 0
+set HOLD_MARGIN  10

@@ -1,0 +1,104 @@
+# ============================================================================
+# eco.tcl
+# Setup, hold and routing repair on the routed database
+# ============================================================================
+
+set corners {ss ff}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+
+# The constraints are read again on extracted wires, so that port budgets
+# count from the register whose arrival is nearest the mean as sign-off
+# finds it; read before the wires, the reference was another register, and
+# a top port path read 12 ps better than at sign-off.
+extract_routed $results/eco.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_corners eco_before
+
+# Setup keeps 5 ps in hand, about what sign-off's extraction read worse.
+# Paths under that at either corner, pins over their slew, load or fanout
+# limits, and rule markers call for repair.
+set setup_margin 5
+set failing [expr {[llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1]] +
+                   [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1]]}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+drt::check_drc -output_file $reports/eco_check.rpt -marker_name eco_check
+set markers [$block findMarkerCategory eco_check]
+puts "eco: failing paths $failing, electrical $electrical, rule markers [$markers getMarkerCount]"
+
+# Cells that the markers name
+proc marked_cells {category} {
+  set cells {}
+  foreach marker [$category getAllMarkers] {
+    foreach source [$marker getSources] {
+      if {[$source getTypeName] eq "dbInst"} {
+        lappend cells $source
+      }
+    }
+  }
+  lsort -unique $cells
+}
+
+# Repaired cells are placed legally; only the nets they touch are routed
+# again, and the router resumes from the wires that remain. The router's own
+# options that keep other cells in place come from the tool settings.
+set options [expr {[info exists ::env(ROUTED_REPAIR_OPTIONS)] ? $::env(ROUTED_REPAIR_OPTIONS) : {}}]
+if {$failing || $electrical || [$markers getMarkerCount]} {
+  global_route -start_incremental
+  # Slew and load keep 5% in hand, since sign-off's extraction read up to 2%
+  # more slew than this one.
+  repair_design -slew_margin 5 -cap_margin 5
+  # Threshold swaps keep every cell's outline, so no wire moves for them;
+  # they go first. A full repair follows where few ends still fail. Where
+  # many input ports miss their budget, as in the loop partition, those paths
+  # are set aside for the full repair, which then serves only the paths that
+  # start at registers; the exception is taken off again afterwards. A full
+  # repair of the loop partition's 235 ends had resized some 1,500 cells and
+  # left the router over 2,000 markers over the SRAMs.
+  set full_repair_ends 50
+  if {$failing} {
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin {*}$options
+    set late   [llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1]]
+    set inside [llength [find_timing_paths -from [all_registers] -path_delay max -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1]]
+    puts "eco: after threshold swaps $late failing ends, $inside from registers"
+    if {$late <= $full_repair_ends} {
+      repair_timing -setup -setup_margin $setup_margin {*}$options
+    } elseif {$inside && $inside <= $full_repair_ends} {
+      set_false_path -setup -from [all_inputs]
+      repair_timing -setup -setup_margin $setup_margin {*}$options
+      unset_path_exceptions -setup -from [all_inputs]
+    }
+    repair_timing -hold -hold_margin 0 {*}$options
+  }
+
+  # A marker that the router left is a pin it could not reach cleanly. The
+  # cell is mirrored in its row, which moves its pins against the tracks,
+  # and the nets on its pins lose their wires.
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  foreach inst [marked_cells $markers] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setOrient [dict get $mirror [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: mirrored [$inst getName]"
+  }
+
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+  extract_routed $results/eco.spef
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_corners eco
+}
+
+report_stage eco
+write_db $::env(STAGE_OUT)

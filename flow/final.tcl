@@ -1,0 +1,81 @@
+# ============================================================================
+# final.tcl
+# Fill, checks, final database and the routed figures
+# ============================================================================
+
+set corners {ss ff}
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+drt::check_drc -output_file $reports/final_drc.rpt -marker_name final_check
+set markers [[$block findMarkerCategory final_check] getMarkerCount]
+puts "final: rule markers $markers"
+check_antennas -report_file $reports/final_antenna.rpt
+
+# ============================================================================
+# Outputs
+# ============================================================================
+
+# The database and DEF go out before extraction, which drops the router's
+# patches.
+write_db $::env(STAGE_OUT)
+write_def $results/final.def
+write_verilog $results/final.v
+
+# ============================================================================
+# Figures on extracted wires
+# ============================================================================
+
+extract_routed $results/final.spef
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_corners final
+report_clock_skew
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
+report_stage final
+report_cell_usage > $reports/final.cells.rpt
+
+# ============================================================================
+# Layout sources
+# ============================================================================
+
+# Technology, LEF and GDS files that the stream to GDS reads with the DEF
+set sources [open $results/final.sources w]
+puts $sources "technology $LAYER_MAP"
+foreach lef [concat [list $TECH_LEF] $SC_LEF] {
+  puts $sources "lef $lef"
+}
+if {$design eq "cpr_loop"} {
+  foreach lef $SRAM_LEF {
+    puts $sources "lef $lef"
+  }
+}
+if {$design eq "cpr_top"} {
+  foreach block $BLOCKS {
+    puts $sources "lef [file normalize $results/../$block/$block.lef]"
+  }
+}
+foreach gds $SC_GDS {
+  puts $sources "gds $gds"
+}
+if {$design eq "cpr_top"} {
+  foreach block $BLOCKS {
+    puts $sources "gds [file normalize $results/../$block/final.gds]"
+  }
+}
+close $sources
