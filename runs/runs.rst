@@ -8,7 +8,8 @@ Run register
 Every flow run that decided something is listed below, newest last. Slacks are at the SS
 corner (0.63 V, 100 C) with scan flops, 5% OCV derates and 20 ps setup uncertainty. Clocks
 are ideal before the clock tree, so hold figures at placement carry no weight. Overflow and
-router DRC counts are blank until the run reaches global and detailed routing.
+router DRC counts are blank until the run reaches global and detailed routing. Hold of the
+routed runs is the FF figure.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +96,36 @@ router DRC counts are blank until the run reaches global and detailed routing.
      -
      -
      - r05_mutants.rst
+   * - R06
+     - cpr_lane_group
+     - routed, GDS
+     - -9.0
+     -
+     - +7.8
+     - 0
+     - 0
+     - 7,789
+     - r06_routing.rst
+   * - R06
+     - cpr_loop
+     - routed, GDS
+     - -114.3
+     -
+     - +4.1
+     - 0
+     - 0
+     - 9,663
+     - r06_routing.rst
+   * - R06
+     - cpr_top
+     - routed, GDS
+     - +27.2
+     -
+     - +10.3
+     - 0
+     - 0
+     - 66,188
+     - r06_routing.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

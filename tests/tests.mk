@@ -101,7 +101,7 @@ include tools/sim.mk
 # ============================================================================
 
 .PHONY: picture
-picture: $(FLOW)/cpr_top/place.def
-	QT_QPA_PLATFORM=offscreen LEVEL=cpr_top DEF=$< PICTURE=$(CURDIR)/doc/images/cpr_top_placed.png \
+picture: $(FLOW)/cpr_top/final.def
+	QT_QPA_PLATFORM=offscreen LEVEL=cpr_top DEF=$< PICTURE=$(CURDIR)/doc/images/cpr_top_routed.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1
 include tools/scan.mk

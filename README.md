@@ -8,9 +8,9 @@ in SRAM between bursts. The block is built on ASAP7 with the core clock at 1.4 G
 hardened levels: the top (`cpr_top`), a lane group placed four times (`cpr_lane_group`) and
 the loop partition with four SRAMs (`cpr_loop`).
 
-![Placed top: four lane groups around the loop band, control at the west end of the band](doc/images/cpr_top_placed.png)
+![Routed top: four lane groups around the loop band, control at the west end of the band](doc/images/cpr_top_routed.png)
 
-The picture is the placed top of run R03 (`make picture`).
+The picture is the routed top of run R06 (`make picture`).
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ names the run that produced it (runs/runs.rst). Figures before the clock tree us
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | lane group +5.2 ps, loop +12.5 ps, top +23.0 ps at placement | R03 |
-| Hold at FF | 0 ps | not yet run (no clock tree) | |
+| Core clock at SS with OCV, setup | 0.714 ns | routed: lane group -9.0 ps (+7.0 ps in the sign-off command's run before), loop -114.3 ps, top +27.2 ps | R06 |
+| Hold at FF | 0 ps | routed: +7.8 / +4.1 / +10.3 ps | R06 |
 | Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | bench |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
 | Loop latency | 14 cycles | 14 cycles, matched cycle for cycle against the model | bench |
@@ -40,8 +40,9 @@ detailed placement are in place at full size, and every bench run matches the mo
 cycle. The sign-off command's lock, design, bench and mutant checks pass at every level
 (mutants 27, 29 and 28 of 30 caught, run R05), and its coverage check gives 99.7% of lines and
 99.5% of branches over the whole RTL. The scan shift simulation passes on all 42 chains and
-the four-state reset simulation finds no unknown control output. Clock trees, routing, GDS,
-the full sign-off runs and the ECO are still open. Every known miss is listed with its figure
+the four-state reset simulation finds no unknown control output. Every level is routed to GDS with no overflow and no router marker
+(run R06); the loop partition misses setup at SS by 114 ps on the port paths into its 16-lane
+reduce. The full sign-off runs, flat timing and the ECO are still open. Every known miss is listed with its figure
 in `signoff/pending`, including two algorithm checks at 0.5 and 1 GHz of frequency offset that
 fail because the lanes of a group share one phase.
 
@@ -49,14 +50,14 @@ fail because the lanes of a group share one phase.
 
 The test command, which CI runs, is
 
-    make test
+    make -j2 test
 
 It checks that the committed bench cases are what the model generates, runs the algorithm checks,
 the four-state reset simulation and the sign-off command's lock, design, bench and mutant checks
 for every level, places every level at full size, holds the placement to the floorplan and scan
 targets, shifts a pattern through every scan chain, and runs the sign-off command's early checks
 on each placed level. It takes about 40 minutes on 15 cores. `make place` builds
-through detailed placement; `make bench` runs the bench alone in Verilator.
+through detailed placement and `make route` to GDS and the partitions' views; `make bench` runs the bench alone in Verilator.
 
 Tools needed: the sign-off command `signoff`, Verilator 5, Yosys, OpenROAD, Python 3.11 with
 NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Synthesis, the router,
