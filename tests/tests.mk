@@ -104,5 +104,6 @@ include tools/sim.mk
 picture: $(FLOW)/cpr_top/final.def
 	QT_QPA_PLATFORM=offscreen LEVEL=cpr_top DEF=$< PICTURE=$(CURDIR)/doc/images/cpr_top_routed.png \
 	  openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1
-include tools/scan.mk
 	convert doc/images/cpr_top_routed.png -resize 700x -colors 64 doc/images/cpr_top_routed.png
+
+include tools/scan.mk
