@@ -35,7 +35,7 @@ listed below.
      - Loop partition as a band between two rows of lane groups, buses on M6 over the lane groups,
        far groups' stage-2 and stage-7 registers in the centre channel.
      - top global route with the partition abstracts, SS setup of stages 2 to 3 and 6 to 7 (runs/)
-     - open: top global route not yet run
+     - top routes with no overflow and meets SS setup in the flow (R06); flat timing not run
    * - DR-2
      - serious
      - The pilot seed lived only in the loop partition, and every pilot reference at the top was
