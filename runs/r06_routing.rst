@@ -19,12 +19,15 @@ cpr_loop           -114.3     +19.7     +3.5       +4.1       0         0      a
 cpr_top            +27.2      +33.7     +165.5     +10.3      0         0      about 7 min
 =================  =========  ========  =========  =========  ========  =====  ==========
 
-The sign-off command's ``--only slack,electrical`` passed on the lane group of the run before
-(setup +6.96 ps, hold +6.83 ps). On the loop partition it failed setup by 81.2 ps
-(``grad0_g[184]`` to ``u_reduce.grad_6_q[184]``, 258 of 12,713 ends) and at TT by 19.6 ps.
-On the top it failed by 11.8 ps of recovery on ``rst_n`` into the reset synchronizer, 1.0 ps
-of setup on ``grant_data[16]`` and 6.4 ps of slew on 12 pins; the flow's repair margins were
-raised after that run.
+The sign-off command's ``--only slack,electrical`` on the same layouts passed on the lane
+group (setup +1.77 ps, hold +7.10 ps) and on the top (setup +27.07 ps, hold +9.86 ps, with the
+partitions' views). On the loop partition it failed setup at SS by 110.95 ps (255 ends,
+-6.55 ns in total) and at TT by 36.6 ps, with hold at +2.0 ps and the electrical check passing.
+The flow's own timer reads both corners in one session, which takes one reference register for
+the port budgets, so it reads the lane group 10 ps worse than the sign-off command. An
+earlier top run had failed by 11.8 ps of recovery on ``rst_n`` and 6.4 ps of slew on 12 pins;
+the routed repair now reads the constraints again after extraction and keeps 5 ps and 5% in
+hand.
 
 2. Causes and fixes
 ===================

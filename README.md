@@ -19,7 +19,7 @@ names the run that produced it (runs/runs.rst). Figures before the clock tree us
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | routed: lane group -9.0 ps (+7.0 ps in the sign-off command's run before), loop -114.3 ps, top +27.2 ps | R06 |
+| Core clock at SS with OCV, setup | 0.714 ns | routed, sign-off slack check: lane group +1.77 ps, loop -110.95 ps, top +27.07 ps (flow's own timer -9.0 / -114.3 / +27.2) | R06 |
 | Hold at FF | 0 ps | routed: +7.8 / +4.1 / +10.3 ps | R06 |
 | Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | bench |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
