@@ -54,10 +54,12 @@ The test command, which CI runs, is
 
 It checks that the committed bench cases are what the model generates, runs the algorithm checks,
 the four-state reset simulation and the sign-off command's lock, design, bench and mutant checks
-for every level, places every level at full size, holds the placement to the floorplan and scan
-targets, shifts a pattern through every scan chain, and runs the sign-off command's early checks
-on each placed level. It takes about 40 minutes on 15 cores. `make place` builds
-through detailed placement and `make route` to GDS and the partitions' views; `make bench` runs the bench alone in Verilator.
+for every level, places and routes every level at full size, holds the placement to the
+floorplan and scan targets and the routed slack and rule figures to the open list, shifts a
+pattern through every scan chain, and runs the sign-off command's early checks on each placed
+level. A run from a clean checkout took 26 minutes on 15 cores. `make place` builds through
+detailed placement, `make route` to GDS and the partitions' views, and `make bench` runs the
+bench alone in Verilator.
 
 Tools needed: the sign-off command `signoff`, Verilator 5, Yosys, OpenROAD, Python 3.11 with
 NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Synthesis, the router,
