@@ -133,6 +133,8 @@ if {[dict size $units]} {
 # Stitch
 # ============================================================================
 
+set old_scan_out_nets {}
+
 proc output_net {inst} {
   global block
   set iterm [$inst findITerm QN]
@@ -177,6 +179,7 @@ dict for {index slice} $chains {
   }
 
   set scan_out [$block findBTerm "scan_out\[$port\]"]
+  lappend old_scan_out_nets [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
 
@@ -184,7 +187,39 @@ dict for {index slice} $chains {
 }
 close $report
 
-# Tie cells that only held the scan outputs low
+# The logic that held a scan output low before stitching (a tie, and a
+# buffer from synthesis) now drives a net with no load. It is removed, back
+# to the first net that still has a load, so that no net keeps the port's
+# old name with a driver of its own beside the port's.
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} return
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} return
+      set driver [$iterm getInst]
+    }
+    set inputs {}
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match HB* $master] && ![string match BUF* $master]} return
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net [lindex [concat $inputs NULL] 0]
+  }
+}
+
+foreach net $old_scan_out_nets {
+  remove_unloaded $net
+}
+
+# Any other tie cell left with no load
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} continue
   set net NULL
