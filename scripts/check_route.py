@@ -23,6 +23,25 @@ def report_lines(path):
     return [line for line in path.read_text().splitlines() if line.strip()]
 
 
+# The kit's threshold flavours, by the suffix of the cell's name
+CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(")
+PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SLVT_LIMIT = 32.0
+
+
+def threshold_counts(netlist):
+    if not netlist.exists():
+        raise SystemExit(f"check_route: missing {netlist}")
+    counts = {"R": 0, "L": 0, "SL": 0}
+    for line in netlist.read_text().splitlines():
+        match = CELL.match(line)
+        if match and not PHYSICAL.match(match[1]):
+            counts[match[2]] += 1
+    if not sum(counts.values()):
+        raise SystemExit(f"check_route: no kit cell found in {netlist}")
+    return counts
+
+
 def main():
     if len(sys.argv) != 4:
         raise SystemExit("usage: check_route.py LEVEL RESULTS_DIR PENDING")
@@ -60,7 +79,19 @@ def main():
         if count:
             misses.append((f"route_{level}_{name}", f"{count} report lines"))
 
+    # SLVT share of the logic cells, fill, taps and decaps aside
+    counts = threshold_counts(results / "final.v")
+    share = 100.0 * counts["SL"] / sum(counts.values())
+    print(f"{level} slvt: {counts['SL']} of {sum(counts.values())} cells, {share:.1f}% (at most {SLVT_LIMIT:.0f}%)")
+    if share > SLVT_LIMIT:
+        misses.append((f"route_{level}_slvt", f"{share:.1f}%"))
+
     status = 0
+    missed = {key for key, _ in misses}
+    for key in sorted(listed):
+        if key.startswith(f"route_{level}_") and key not in missed:
+            print(f"stale row: {key} is listed but does not miss")
+            status = 1
     for key, figure in misses:
         if key in listed:
             print(f"listed miss: {key} ({figure})")
