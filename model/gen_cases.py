@@ -838,8 +838,50 @@ def case_dr7_rounding():
     return case
 
 
+# Unwrap turned on in mid-burst. The burst locks a half turn away with the unwrap off, and its 15
+# lead pilot beats would have corrected it with the unwrap on. The LOOP_CTRL write lands in a
+# stretch without valid symbols, and seven consistent pilot beats follow, one short of a
+# correction, so the counter must start from zero when the unwrap is turned on. A counter that
+# had kept counting with the unwrap off would stand at 7 and correct at once. In the tail only
+# the beats without a pilot carry symbols, and they show the phase kept.
+UNWRAP_ONU = 0x81
+UNWRAP_LANE0 = 7
+UNWRAP_LEAD_PILOTS = 15
+UNWRAP_GAP = 180
+UNWRAP_PILOTS = 7
+UNWRAP_TAIL = 24
+
+
+def unwrap_enable(case, beat, channel):
+    """Burst from beat with the unwrap off and a write in its gap that turns it on; returns the
+    write's start cycle."""
+    lead = 2 * UNWRAP_LEAD_PILOTS
+    resume = lead + UNWRAP_GAP
+    tail = resume + 2 * UNWRAP_PILOTS
+    beats = tail + UNWRAP_TAIL
+    burst_train(case, beat, [(UNWRAP_ONU, 16 * beats - UNWRAP_LANE0, UNWRAP_LANE0, channel)])
+    case.valid[beat + lead:beat + resume] = False
+    case.valid[beat + tail:beat + beats:2] = False
+    write = beat + lead + cpr.GRADIENT_DELAY + 1
+    case.op(write, True, cpr.HOP_LOOP, cpr.LOOP_CTRL, 0x03)
+    case.checks.append(check_unwrap_enable)
+    return write
+
+
+def check_unwrap_enable(case):
+    burst = burst_of(case, UNWRAP_ONU)
+    pilots = [burst.first_beat + 2 * pilot for pilot in range((burst.length + 31) // 32)]
+    consistent = 0
+    for beat in pilots:
+        if case.valid[beat]:
+            _, event = case.trace.updates[beat + cpr.GRADIENT_DELAY]
+            assert event.discarded and not event.correction, f"unwrap enable: pilot beat {beat}"
+            consistent += 1
+    assert consistent == UNWRAP_LEAD_PILOTS + UNWRAP_PILOTS, "unwrap enable: pilot beats"
+
+
 def case_dr8_registers():
-    case = Case("dr8_registers", 108, 1900)
+    case = Case("dr8_registers", 108, 2600)
     case.op(SETUP, True, cpr.HOP_LOOP, cpr.LOOP_CTRL, 0xFD)
     case.op(SETUP, False, cpr.HOP_LOOP, cpr.LOOP_CTRL)
     for onu in (0x80, 0x81, 0x82):
@@ -853,8 +895,12 @@ def case_dr8_registers():
     control_write = end + OP_SPACING
     case.op(control_write, True, cpr.HOP_LOOP, cpr.LOOP_CTRL, 0x02)
     start = control_write + cpr.RING_WINDOW + 16
-    end = burst_train(case, start, [(0x81, 2400, 7, half_turn),
-                                    (0x82, 3000, 11, mixed_channel(case.rng))])
+    enable_write = unwrap_enable(case, start, half_turn)
+    # unwrap off again
+    disable_write = enable_write + OP_SPACING
+    case.op(disable_write, True, cpr.HOP_LOOP, cpr.LOOP_CTRL, 0x02)
+    start = disable_write + cpr.RING_WINDOW + 16
+    end = burst_train(case, start, [(0x82, 3000, 11, mixed_channel(case.rng))])
     # core reset in mid-burst restores LOOP_CTRL and clears state-valid and counters
     reset_pin = end - cpr.MIN_GAP - 90
     case.reset_pulse(reset_pin)
@@ -870,6 +916,7 @@ def case_dr8_registers():
     case.onu_select = 0
     case.select(AFTER, 0x81)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_LO)
     case.select(AFTER, 0x80)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
     register_decode(case)
