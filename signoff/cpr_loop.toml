@@ -49,8 +49,17 @@ name = "fakeram7_256x32"
 
 # Every partition port is registered on its own side and keeps 30% of the
 # period inside the partition; the channel and the far partition hold the rest.
+# The group sums keep 60% inside: their registers feed the reduce of all four
+# groups, and two groups' registers stand across the SRAM row from their pins.
 [[timing.port]]
-name       = ["*"]
+name       = ["grad*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = ["clk", "burst_*", "rst_n", "ring_*", "scan_*", "tap*", "desc_*"]
 modes      = ["func"]
 input_pct  = [0.0, 70.0]
 output_pct = [0.0, 70.0]
@@ -64,3 +73,43 @@ input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The ring node passes one held word at a time between ring_clk and clk, with
+# a request and an acknowledge that each cross through two-stage
+# synchronizers (specification, section 7).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_ack_q", "u_ring_node.req_q"]
+reason = "request (ring_clk to clk) and acknowledge (clk to ring_clk) of the ring node's handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n_q"]
+reason = "the core reset's level, synchronized into ring_clk so that the ring answers not ready while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_error_q", "u_ring_node.core_rdata_q"]
+to     = ["u_ring_node.data_q", "u_ring_node.status_q"]
+reason = "read word and status held in clk until the acknowledge, taken in ring_clk once the acknowledge is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.addr_q", "u_ring_node.write_q", "u_ring_node.data_q"]
+to     = ["u_regs.*"]
+reason = "address, direction and write word held in ring_clk until the acknowledge, taken in clk on the synchronized request"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["grad1_valid", "grad1_pilot", "grad1_last", "grad1_quad",
+          "grad2_valid", "grad2_pilot", "grad2_last", "grad2_quad",
+          "grad3_valid", "grad3_pilot", "grad3_last", "grad3_quad"]
+reason = "every lane group sends the same beat flags and quadrant tag; the reduce takes group 0's, and the other groups' ports keep the four interfaces alike"

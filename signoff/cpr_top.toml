@@ -46,3 +46,46 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# The resets are asynchronous inputs, each taken through its own two-stage
+# reset synchronizer. The ring node passes one held word at a time between
+# ring_clk and clk, with a request and an acknowledge that each cross through
+# two-stage synchronizers (specification, section 7). Crossings inside the
+# partitions are judged in their own runs.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_reset_sync.meta_q", "u_reset.u_core_reset_sync.sync_q"]
+reason = "core reset input, asserted at once and released through two clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_reset.u_ring_reset_sync.meta_q", "u_reset.u_ring_reset_sync.sync_q"]
+reason = "ring reset input, asserted at once and released through two ring_clk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_ack_q", "u_ring_node.req_q"]
+reason = "request (ring_clk to clk) and acknowledge (clk to ring_clk) of the ring node's handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.top_rst_n_q"]
+reason = "the core reset's level, synchronized into ring_clk so that the ring answers not ready while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_error_q", "u_ring_node.core_rdata_q"]
+to     = ["u_ring_node.data_q", "u_ring_node.status_q"]
+reason = "read word and status held in clk until the acknowledge, taken in ring_clk once the acknowledge is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.addr_q", "u_ring_node.write_q"]
+to     = ["u_registers.*", "u_ring_node.core_error_q", "u_ring_node.core_rdata_q"]
+reason = "address and direction held in ring_clk until the acknowledge, taken in clk on the synchronized request"
