@@ -43,22 +43,12 @@ set_load 5 [all_outputs]
 # ============================================================================
 
 # Every partition port is registered on both sides. Each side gets 30% of the
-# period inside its partition, so the far side and the channel hold 70%. The
-# group sums are the exception: their port registers feed the 16-lane reduce,
-# which takes all four groups, so the registers of two groups stand across the
-# SRAM row from their pins. The cycle-5 crossing is split 30% in the lane
-# group, 10% in the channel and 60% here, so the group sums keep 40% outside.
-set clk_outside  [expr {round(0.70 * $clk_period)}]
-set grad_outside [expr {round(0.40 * $clk_period)}]
-set grad_inputs  [get_ports {grad*}]
-set clk_inputs   [get_ports {burst_* rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set clk_outputs  [get_ports {tap* desc_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+# period inside its partition, so the far side and the channel hold 70%.
+set clk_outside [expr {round(0.70 * $clk_period)}]
+set clk_inputs  [get_ports {grad* burst_* rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set clk_outputs [get_ports {tap* desc_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
-# Group sums from the lane groups
-set_input_delay  {*}[at_mean_arrival clk] -max $grad_outside $grad_inputs
-set_input_delay  {*}[at_mean_arrival clk] -min 0             $grad_inputs
-
-# Burst loads from the top
+# Group sums from the lane groups, burst loads from the top
 set_input_delay  {*}[at_mean_arrival clk] -max $clk_outside $clk_inputs
 set_input_delay  {*}[at_mean_arrival clk] -min 0            $clk_inputs
 

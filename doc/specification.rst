@@ -264,6 +264,13 @@ In cycle 6 the loop partition sums the four groups: PE (24 bits), CX and CY (14 
 component) and the four complex G_ab (26 bits a component). The beat flags and the quadrant
 tag of the beat are taken from group 0.
 
+Groups 0 and 2 enter on the west half of the band and groups 1 and 3 on the east half, with
+the SRAM row between them. Each half sums its pair first, and the two pair sums are added, all
+within cycle 6, so only one sum a field crosses the SRAM row. All sums wrap at the widths
+above, so the order of the additions does not change any result. With the four groups summed
+at once, two groups' words (534 wires) crossed the row and the port registers of groups 0 and
+2 stood 130 um from their pins, which missed setup by 111 ps (R06, R07).
+
 6.2 Loop filter
 ---------------
 
@@ -634,22 +641,14 @@ from clock to output pin and 41 to 103 ps from input pin to register (R03), so a
 the 9 to 11 um channels takes about 174 + 15 + 103 ps plus setup, about 330 of the 694 ps
 left after uncertainty. The rest covers the skew between the partitions' clock trees.
 
-The group sums of the cycle-5 crossing are the exception. Their port registers in the loop
-partition feed the 16-lane reduce, which takes all four groups, so the registers of two groups
-stand across the SRAM row from their pins, 90 to 150 um away (R06). That crossing is split
-30% in the lane group, 10% in the channel and 60% in the loop partition: the loop partition's
-``grad`` inputs keep 40% of the period outside.
-
 The budgets are given below. The ``shift`` mode gives every partition port 30% of 10 ns, as at
 the top.
 
 ========================  ===========  ============  ===============  ================
 Ports                     Clock        Period        Delay outside    Kept inside
 ========================  ===========  ============  ===============  ================
-lane_in, tap, lane_out,   clk          714 ps        500 ps           214 ps
-grad (lane group),
-rst_n, scan
-grad (loop partition)     clk          714 ps        286 ps           428 ps
+lane_in, tap, grad,       clk          714 ps        500 ps           214 ps
+lane_out, rst_n, scan
 ring, ring_rst_n          ring_clk     4.0 ns        2.8 ns           1.2 ns
 every port (shift)        both         10 ns         3.0 ns           7.0 ns
 ========================  ===========  ============  ===============  ================

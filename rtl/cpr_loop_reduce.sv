@@ -62,34 +62,62 @@ module cpr_loop_reduce
   // Sums over the four groups
   // ==========================================================================
 
+  // Groups 0 and 2 enter on the west half of the band and groups 1 and 3 on
+  // the east half, with the SRAM row between. Each half's pair is summed in
+  // that half first, and the pair sums are kept as nets of their own, so that
+  // one sum a field crosses the SRAM row instead of two groups' words.
+  localparam int WEST_A = 0;
+  localparam int WEST_B = 2;
+  localparam int EAST_A = 1;
+  localparam int EAST_B = 3;
+
+  // Each group's fields, sign-extended to the sum widths
+  logic signed [PE_SUM_WIDTH-1:0]   pe_group   [GROUPS];
+  logic signed [CORR_SUM_WIDTH-1:0] corr_group [GROUPS][4];
+  logic signed [GRAD_SUM_WIDTH-1:0] grad_group [GROUPS][8];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      pe_group[g] = PE_SUM_WIDTH'($signed(pe_6_q[g*PE_WIDTH +: PE_WIDTH]));
+      for (int part = 0; part < 4; part++) begin
+        corr_group[g][part] = CORR_SUM_WIDTH'($signed(corr_6_q[g*CORR_BUS_WIDTH + part*CORR_WIDTH +: CORR_WIDTH]));
+      end
+      for (int part = 0; part < 8; part++) begin
+        grad_group[g][part] = GRAD_SUM_WIDTH'($signed(grad_6_q[g*GRAD_BUS_WIDTH + part*GRAD_WIDTH +: GRAD_WIDTH]));
+      end
+    end
+  end
+
+  (* keep *) logic signed [PE_SUM_WIDTH-1:0]   pe_west;
+  (* keep *) logic signed [PE_SUM_WIDTH-1:0]   pe_east;
+  (* keep *) logic signed [CORR_SUM_WIDTH-1:0] corr_west [4];
+  (* keep *) logic signed [CORR_SUM_WIDTH-1:0] corr_east [4];
+  (* keep *) logic signed [GRAD_SUM_WIDTH-1:0] grad_west [8];
+  (* keep *) logic signed [GRAD_SUM_WIDTH-1:0] grad_east [8];
+
   logic signed [PE_SUM_WIDTH-1:0]   pe_total;
   logic signed [CORR_SUM_WIDTH-1:0] corr_total [4];
   logic signed [GRAD_SUM_WIDTH-1:0] grad_total [8];
 
   always_comb begin
-    pe_total = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      pe_total = pe_total + PE_SUM_WIDTH'($signed(pe_6_q[g*PE_WIDTH +: PE_WIDTH]));
-    end
+    pe_west  = pe_group[WEST_A] + pe_group[WEST_B];
+    pe_east  = pe_group[EAST_A] + pe_group[EAST_B];
+    pe_total = pe_west + pe_east;
   end
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      corr_total[part] = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        corr_total[part] = corr_total[part]
-                         + CORR_SUM_WIDTH'($signed(corr_6_q[g*CORR_BUS_WIDTH + part*CORR_WIDTH +: CORR_WIDTH]));
-      end
+      corr_west[part]  = corr_group[WEST_A][part] + corr_group[WEST_B][part];
+      corr_east[part]  = corr_group[EAST_A][part] + corr_group[EAST_B][part];
+      corr_total[part] = corr_west[part] + corr_east[part];
     end
   end
 
   always_comb begin
     for (int part = 0; part < 8; part++) begin
-      grad_total[part] = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        grad_total[part] = grad_total[part]
-                         + GRAD_SUM_WIDTH'($signed(grad_6_q[g*GRAD_BUS_WIDTH + part*GRAD_WIDTH +: GRAD_WIDTH]));
-      end
+      grad_west[part]  = grad_group[WEST_A][part] + grad_group[WEST_B][part];
+      grad_east[part]  = grad_group[EAST_A][part] + grad_group[EAST_B][part];
+      grad_total[part] = grad_west[part] + grad_east[part];
     end
   end
 

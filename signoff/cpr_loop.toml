@@ -49,17 +49,8 @@ name = "fakeram7_256x32"
 
 # Every partition port is registered on its own side and keeps 30% of the
 # period inside the partition; the channel and the far partition hold the rest.
-# The group sums keep 60% inside: their registers feed the reduce of all four
-# groups, and two groups' registers stand across the SRAM row from their pins.
 [[timing.port]]
-name       = ["grad*"]
-modes      = ["func"]
-input_pct  = [0.0, 40.0]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5.0
-
-[[timing.port]]
-name       = ["clk", "burst_*", "rst_n", "ring_*", "scan_*", "tap*", "desc_*"]
+name       = ["*"]
 modes      = ["func"]
 input_pct  = [0.0, 70.0]
 output_pct = [0.0, 70.0]
