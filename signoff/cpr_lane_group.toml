@@ -80,6 +80,6 @@ reason = "read word and status held in clk until the acknowledge, taken in ring_
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.addr_q", "u_ring_node.write_q", "u_ring_node.data_q"]
+from   = ["u_ring_node.addr_q", "u_ring_node.write_q"]
 to     = ["u_regs.*"]
-reason = "address, direction and write word held in ring_clk until the acknowledge, taken in clk on the synchronized request"
+reason = "address and direction held in ring_clk until the acknowledge, taken in clk on the synchronized request"
