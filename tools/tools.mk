@@ -38,8 +38,8 @@ ROUTED_REPAIR_OPTIONS := -skip_cell_moves -skip_placing_again
 # $(call layout,LEVEL,SCRIPT,INPUT,OUTPUT,SDC,LOG)
 define layout
 @mkdir -p $(FLOW)/$(1)/logs
-DESIGN_NAME=$(1) RESULTS_DIR=$(FLOW)/$(1) NUM_CORES=$(NUM_CORES) SDC_FILE=$(5) \
+DESIGN_NAME=$(1) RESULTS_DIR=$(FLOW)/$(1) NUM_CORES=$(LAYOUT_THREADS_$(1)) SDC_FILE=$(5) \
   ROUTED_REPAIR_OPTIONS="$(ROUTED_REPAIR_OPTIONS)" \
   $(if $(3),STAGE_IN=$(3)) STAGE_OUT=$(4) \
-  $(TOOL_LOCK) laypnr -threads $(NUM_CORES) -no_init -exit $(2) 2>&1 | tee $(FLOW)/$(1)/logs/$(6).log
+  $(TOOL_LOCK) laypnr -threads $(LAYOUT_THREADS_$(1)) -no_init -exit $(2) 2>&1 | tee $(FLOW)/$(1)/logs/$(6).log
 endef
