@@ -11,6 +11,13 @@ LEVELS    := cpr_lane_group cpr_loop cpr_top
 FLOW      := build/flow
 NUM_CORES := 8
 
+# Threads of each level's layout runs. A run repeats exactly only at the same
+# thread count, so each level keeps the count that its signed-off layout was
+# built with.
+LAYOUT_THREADS_cpr_lane_group := 4
+LAYOUT_THREADS_cpr_loop       := 6
+LAYOUT_THREADS_cpr_top        := 8
+
 export FLOW_HOME ?= /opt/orfs/flow
 
 RTL      := rtl/cpr_pkg.sv $(filter-out rtl/cpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -60,6 +67,7 @@ endef
 FORCE:
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 # ============================================================================
 # Stream to GDS
@@ -112,8 +120,9 @@ $(FLOW)/$(1)/final.gds: $(FLOW)/$(1)/gds.hash
 	$$(call stream,$(1))
 endef
 
-# $(call view_rules,LEVEL): the routed partition's LEF and one timing view a
-# corner, each in a session of its own. The views' constraints drop the port
+# $(call view_rules,LEVEL): the routed level's LEF and one timing view a
+# corner, each in a session of its own. The partitions' views build the top;
+# the top's own views go to chip integration. The views' constraints drop the port
 # drivers, which would count the driver's delay into every arc.
 define view_rules
 $(FLOW)/$(1)/views.hash: $(FLOW)/$(1)/final.odb $(FLOW)/$(1)/final.spef flow/abstract.tcl $(SETTINGS) flow/settings/$(1).tcl constraints/$(1).func.sdc FORCE
@@ -142,7 +151,7 @@ level_stages   = $(foreach index,$(shell seq 1 $(words $(STAGES_$(1)))),$(eval $
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call level_stages,$(level)))
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
-$(foreach level,$(BLOCKS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 $(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
 
@@ -169,6 +178,31 @@ route-cpr_loop:       $(FLOW)/cpr_loop/final.def $(FLOW)/cpr_loop/final.gds $(ca
 route-cpr_top:        $(FLOW)/cpr_top/final.def $(FLOW)/cpr_top/final.gds
 
 route: route-cpr_lane_group route-cpr_loop route-cpr_top
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each level's GDS, LEF, Liberty at SS, TT and FF, routed netlist, parasitics
+# and constraints of both modes, under the level's name.
+HANDOFF := build/handoff
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .func.sdc .shift.sdc)
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds:       $(FLOW)/$(1)/final.gds ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).v:         $(FLOW)/$(1)/final.v ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).spef:      $(FLOW)/$(1)/final.spef ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).lef:       $(FLOW)/$(1)/$(1).lef ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1)_%.lib:     $(FLOW)/$(1)/$(1)_%.lib ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(1).%.sdc:     constraints/$(1).%.sdc ; @mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
 
 # The placed levels against the floorplan and scan plan
 check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)

@@ -31,17 +31,18 @@ model-check:
 check-cases:
 	rm -rf build/cases && mkdir -p build
 	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
-	diff -r -q -x floorplan_bad tests/cases build/cases
+	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad tests/cases build/cases
 
 # ============================================================================
 # Sign-off command
 # ============================================================================
 
-# The three levels run side by side, three threads each.
+# The three levels run side by side, three threads each. Coverage joins from
+# RTL freeze on.
 signoff-bench:
 	mkdir -p build/signoff
 	for level in $(LEVELS_SIGNOFF); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j 3 \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j 3 \
 	    --out build/signoff/$$level.bench > build/signoff/$$level.bench.log 2>&1 & \
 	done; \
 	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -61,6 +62,49 @@ signoff-early: place
 	cat build/signoff/*.early.log; exit $$status
 
 # ============================================================================
+# Full sign-off
+# ============================================================================
+
+# Every level from a clean checkout to GDS and its views, then the sign-off
+# command on each level, one whole run at a time (a run takes most of the
+# machine's memory), the partitions first, since the top's check of levels
+# reads their reports; then the project's own checks on the same layouts.
+# The verdict of each level is its report's last line; FAIL stops the target,
+# OPEN lets it go on to the other checks.
+SIGNOFF_JOBS := 4
+
+.PHONY: signoff $(addprefix signoff-,$(LEVELS_SIGNOFF))
+
+$(addprefix signoff-,$(LEVELS_SIGNOFF)): signoff-%: route handoff
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1 || { cat build/signoff/$*.log; exit 1; }
+	cat build/signoff/$*.log
+
+signoff-cpr_loop: signoff-cpr_lane_group
+signoff-cpr_top:  signoff-cpr_loop
+
+# IR drop summed over the levels, and SRAM power (DR-9), from the whole runs
+.PHONY: power-check power-check-selftest
+power-check:
+	python3 scripts/check_power.py signoff/pending build/signoff/cpr_top build/signoff/cpr_lane_group build/signoff/cpr_loop
+
+BAD_POWER := tests/cases/power_bad
+
+power-check-selftest:
+	@mkdir -p build/signoff
+	if python3 scripts/check_power.py $(BAD_POWER)/pending $(addprefix $(BAD_POWER)/,top lane_group loop) > build/signoff/power_bad.txt; then \
+	  cat build/signoff/power_bad.txt; echo "check_power passed bad runs"; exit 1; \
+	fi
+	cat build/signoff/power_bad.txt
+	while read -r line; do \
+	  grep -q "^$$line" build/signoff/power_bad.txt || { echo "'$$line' not reported"; exit 1; }; \
+	done < $(BAD_POWER)/expected.txt
+	echo "check_power failed the bad runs on every listed line"
+
+signoff: signoff-cpr_top flat-timing power-check route-check check-floorplan scan-shift fourstate equiv
+	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log)
+
+# ============================================================================
 # Everything that runs on each landing
 # ============================================================================
 
@@ -72,7 +116,22 @@ route-check: route
 	  python3 scripts/check_route.py $$level $(FLOW)/$$level signoff/pending || status=1; \
 	done; exit $$status
 
-test: check-cases model-check fourstate signoff-bench check-floorplan-selftest place check-floorplan route-check scan-shift-selftest scan-shift signoff-early
+# The check must fail on a bad routed level, on each line that the case lists.
+BAD_ROUTE := tests/cases/route_bad
+
+.PHONY: check-route-selftest
+check-route-selftest:
+	@mkdir -p build/flow
+	if python3 scripts/check_route.py cpr_loop $(BAD_ROUTE) $(BAD_ROUTE)/pending > build/flow/route_bad.txt; then \
+	  cat build/flow/route_bad.txt; echo "check_route passed a bad routed level"; exit 1; \
+	fi
+	cat build/flow/route_bad.txt
+	while read -r line; do \
+	  grep -q "^$$line" build/flow/route_bad.txt || { echo "'$$line' not reported"; exit 1; }; \
+	done < $(BAD_ROUTE)/expected.txt
+	echo "check_route failed the bad routed level on every listed line"
+
+test: check-cases model-check fourstate signoff-bench check-floorplan-selftest check-route-selftest flat-timing-selftest power-check-selftest place check-floorplan route-check equiv-selftest equiv scan-shift-selftest scan-shift signoff-early
 
 ci: test
 
@@ -107,3 +166,4 @@ picture: $(FLOW)/cpr_top/final.def
 	convert doc/images/cpr_top_routed.png -resize 700x -colors 64 doc/images/cpr_top_routed.png
 
 include tools/scan.mk
+include tools/flat.mk
