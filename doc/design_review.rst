@@ -35,7 +35,8 @@ listed below.
      - Loop partition as a band between two rows of lane groups, buses on M6 over the lane groups,
        far groups' stage-2 and stage-7 registers in the centre channel.
      - top global route with the partition abstracts, SS setup of stages 2 to 3 and 6 to 7 (runs/)
-     - top routes with no overflow and meets SS setup in the flow (R06); flat timing not run
+     - passes: the flat timing of R07 meets every west-to-east symbol path at SS by 102 ps or
+       more and every loop crossing by 273 ps or more
    * - DR-2
      - serious
      - The pilot seed lived only in the loop partition, and every pilot reference at the top was
@@ -89,7 +90,8 @@ listed below.
      - An SRAM clocked every cycle takes about 3.9 mW against the 2 mW counted for IR.
      - Each SRAM is clocked only in its access cycles.
      - SRAM instance power and loop IR (runs/)
-     - open: no power run yet
+     - passes: 0.139 to 0.145 mW an SRAM in the workload (R07), an estimate from the typical-only
+       SRAM view
    * - DR-10
      - minor
      - SRAM C could not hold three state fields, and a shorter stored phase is rounded at each
@@ -130,6 +132,7 @@ listed below.
 2. Status
 =========
 
-None of the tests or runs above has been run at this revision. The sustained workload
-(``+case=workload``) measures the throughput and gives the activity for DR-9. Every bench test
-compares all outputs with the reference model in every cycle.
+Every bench test above ran, and passed, in the sign-off command's whole runs of R07 at the RTL
+freeze (commit f29afc2), and the algorithm checks in the landing test at the same commit. The
+sustained workload (``+case=workload``) measures the throughput and gives the activity for
+DR-9. Every bench test compares all outputs with the reference model in every cycle.

@@ -9,7 +9,8 @@ Every flow run that decided something is listed below, newest last. Slacks are a
 corner (0.63 V, 100 C) with scan flops, 5% OCV derates and 20 ps setup uncertainty. Clocks
 are ideal before the clock tree, so hold figures at placement carry no weight. Overflow and
 router DRC counts are blank until the run reaches global and detailed routing. Hold of the
-routed runs is the FF figure.
+routed runs is the FF figure. R06 slacks are the flow's own timer's; R07 slacks are the
+sign-off command's, and the top's rests on the partitions' timing views.
 
 .. list-table::
    :header-rows: 1
@@ -126,6 +127,36 @@ routed runs is the FF figure.
      - 0
      - 66,188
      - r06_routing.rst
+   * - R07
+     - cpr_lane_group
+     - sign-off, whole run
+     - +1.44
+     - 0
+     - +6.42
+     - 0
+     - 0
+     - 7,777
+     - r07_signoff.rst
+   * - R07
+     - cpr_loop
+     - sign-off, whole run
+     - -25.05
+     - -774
+     - +10.77
+     - 0
+     - 0
+     - 9,894
+     - r07_signoff.rst
+   * - R07
+     - cpr_top
+     - sign-off, whole run
+     - +29.19
+     - 0
+     - +8.07
+     - 0
+     - 0
+     - 66,171
+     - r07_signoff.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

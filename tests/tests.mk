@@ -104,6 +104,18 @@ power-check-selftest:
 signoff: signoff-cpr_top flat-timing power-check route-check check-floorplan scan-shift fourstate equiv
 	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log)
 
+# The summaries of the whole runs and the flat timing table, as committed in
+# runs/reports/ with the run record.
+.PHONY: excerpts
+excerpts:
+	mkdir -p runs/reports
+	for level in $(LEVELS_SIGNOFF); do \
+	  { echo "Summary of the sign-off command's whole run of $$level (make signoff), copied by make excerpts."; \
+	    echo; grep -v '^\(real\|user\|sys\)[[:space:]]' build/signoff/$$level.log | grep -v '^$$'; } > runs/reports/$${level}_signoff.txt; \
+	done
+	{ echo "Flat timing across the hierarchy (make flat-timing), copied by make excerpts."; \
+	  echo "Worst slack in ps for each group of paths."; echo; cat build/flat/check.txt; } > runs/reports/flat_timing.txt
+
 # ============================================================================
 # Everything that runs on each landing
 # ============================================================================

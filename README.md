@@ -10,41 +10,44 @@ the loop partition with four SRAMs (`cpr_loop`).
 
 ![Routed top: four lane groups around the loop band, control at the west end of the band](doc/images/cpr_top_routed.png)
 
-The picture is the routed top of run R06 (`make picture`).
+The picture is the routed top of run R07 (`make picture`).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest measured figures. Each figure
-names the run that produced it (runs/runs.rst). Figures before the clock tree use ideal clocks.
+names the run that produced it (runs/runs.rst); R07 figures come from the sign-off command's
+whole runs unless the row says otherwise.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (lane group / loop / top) | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | routed, sign-off slack check: lane group +1.77 ps, loop -110.95 ps, top +27.07 ps (flow's own timer -9.0 / -114.3 / +27.2) | R06 |
-| Hold at FF | 0 ps | routed: +7.8 / +4.1 / +10.3 ps | R06 |
-| Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | bench |
+| Core clock at SS with OCV, setup | 0.714 ns | +1.44 ps / -25.05 ps (85 ends) / +27 ps with the partitions' views, but the loop's view gives -31.8 ps of minimum period | R07 |
+| Flat timing across the hierarchy | 0 ps | func SS setup -25.26 ps (84 ends, all inside the loop partition), FF hold +8.46 ps; crossings +273 ps or more | R07 |
+| Hold at FF | 0 ps | +6.42 ps / sign-off pass / sign-off pass | R07 |
+| Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R07 |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
 | Loop latency | 14 cycles | 14 cycles, matched cycle for cycle against the model | bench |
-| SLVT share | 32% a level | 24.0% / 28.4% / 6.0% placed | R03 |
-| Utilization | 68% lane group, 62% loop | 66.8% / 62.4% | R03 |
-| Top channels | 12 um at most | 8.64 um and 10.78 um | R03 |
-| Top outline | 2:1 | 414.7 x 207.4 um | R03 |
-| Static IR drop | 3% total, 1.5% a level | not yet run | |
-| Cells | 65,000 / 30,000 / 20,000 planned | 59,142 / 51,071 / 7,733 synthesized | R01 |
-
-The figures come from commit 096a3d0 and the runs recorded after it.
+| SLVT share | 32% a level | 25.3% / 30.4% / 13.9% routed | R07 |
+| Utilization | 68% lane group, 62% loop | 67.0% / 62.8% placed | R07 |
+| Top channels | 12 um at most | 10.80, 10.78 and 6.05 um | R07 |
+| Static IR drop | 3% a rail over the levels, 1.5% a level | see runs/r07_signoff.rst | R07 |
+| SRAM power (DR-9) | 2 mW an SRAM | 0.139 to 0.145 mW, estimates from the typical-only SRAM view | R07 |
+| Cells | 65,000 / 30,000 / 20,000 planned | 58,455 / 52,367 / 7,736 synthesized | R07 |
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the bench and the flow through
-detailed placement are in place at full size, and every bench run matches the model cycle for
-cycle. The sign-off command's lock, design, bench and mutant checks pass at every level
-(mutants 27, 29 and 28 of 30 caught, run R05), and its coverage check gives 99.7% of lines and
-99.5% of branches over the whole RTL. The scan shift simulation passes on all 42 chains and
-the four-state reset simulation finds no unknown control output. Every level is routed to GDS with no overflow and no router marker
-(run R06); the loop partition misses setup at SS by 114 ps on the port paths into its 16-lane
-reduce. The full sign-off runs, flat timing and the ECO are still open. Every known miss is listed with its figure
-in `signoff/pending`, including two algorithm checks at 0.5 and 1 GHz of frequency offset that
-fail because the lanes of a group share one phase.
+The design is **not signed off**. The lane group is: its whole sign-off run in both modes at
+SS, TT and FF ends in SIGNOFF PASS (R07). The loop partition's run passes every check but
+setup at SS, where 85 cycle-6 paths from the west pair sum over the SRAM row miss by up to
+25 ps; the top's run inherits that miss through the loop's timing view. Both misses, and
+every other known one, are listed with their figures in `signoff/pending`, including two
+algorithm checks at 0.5 and 1 GHz of frequency offset that fail because the lanes of a group
+share one phase. The flat timing, the scan shift simulation on every chain, the four-state
+reset simulation, the equivalence proofs of the routed netlists and the IR and SRAM power
+check ran on the same layouts (runs/r07_signoff.rst). The functional ECO has not started.
+
+**RTL freeze** is declared at commit f29afc2, the loop reduce's change that the R06 and R07
+reports called for. From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
 
 ## Using the repository
 
@@ -53,18 +56,32 @@ The test command, which CI runs, is
     make -j2 test
 
 It checks that the committed bench cases are what the model generates, runs the algorithm checks,
-the four-state reset simulation and the sign-off command's lock, design, bench and mutant checks
-for every level, places and routes every level at full size, holds the placement to the
-floorplan and scan targets and the routed slack and rule figures to the open list, shifts a
-pattern through every scan chain, and runs the sign-off command's early checks on each placed
-level. A run from a clean checkout took 26 minutes on 15 cores. `make place` builds through
-detailed placement, `make route` to GDS and the partitions' views, and `make bench` runs the
-bench alone in Verilator.
+the four-state reset simulation and the sign-off command's lock, design, bench, coverage and
+mutant checks for every level, places and routes every level at full size, holds the placement
+to the floorplan and scan targets and the routed slack, rule and SLVT figures to the open list,
+proves each level's routed netlist equal to the RTL, shifts a pattern through every scan chain,
+and runs the sign-off command's early checks on each placed level. Each of the project's own
+checks is first run on a bad input in tests/cases/ and must fail there.
 
-Tools needed: the sign-off command `signoff`, Verilator 5, Yosys, OpenROAD, Python 3.11 with
-NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Synthesis, the router,
-the simulator and the equivalence check are named, with their versions and the step each one
-runs, in [tools/README.rst](tools/README.rst).
+`make signoff` rebuilds every level from a clean checkout to GDS and its views, runs the
+sign-off command on the lane group, the loop partition and the top in turn (each takes 30 to
+60 minutes and most of the machine), then the flat timing across the hierarchy, the IR drop
+summed over the levels and the SRAM power check. `make handoff` gathers each level's GDS, LEF,
+Liberty at SS, TT and FF, routed netlist, parasitics and constraints in build/handoff/.
+`make place` builds through detailed placement, `make route` to GDS and the partitions' views,
+and `make bench` runs the bench alone in Verilator.
+
+The project's own checks cover what the sign-off command does not measure: the floorplan and
+scan plan (scripts/check_floorplan.py), the routed slack, rule markers and SLVT share
+(scripts/check_route.py), flat timing (scripts/flat_timing.tcl, scripts/check_flat_timing.py),
+IR drop over the levels and SRAM power (scripts/check_power.py), the scan shift and four-state
+simulations and the equivalence proofs (tools/). A miss of any of them fails unless
+signoff/pending lists it under the check's key.
+
+Tools needed: the sign-off command `signoff`, Verilator 5, Yosys, OpenROAD, KLayout, Python 3.11
+with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Synthesis, the
+router, the simulator and the equivalence check are named, with their versions and the step
+each one runs, in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
 |---|---|
@@ -72,9 +89,9 @@ runs, in [tools/README.rst](tools/README.rst).
 | model/ | cycle-exact reference model, channel, case generator, algorithm checks |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level bench, four-state bench, SRAM simulation models |
-| tests/cases/ | generated bench cases and the floorplan check's bad input |
+| tests/cases/ | generated bench cases, and hand-written bad inputs of the floorplan, route, flat timing and power checks |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages and settings |
 | tools/ | tool command lines, synthesis script, versions |
 | signoff/, designs/ | sign-off configurations, locked limits, open items |
-| runs/ | run register and run records |
+| runs/ | run register, run records, sign-off figures (signoff.csv) and report excerpts |
