@@ -62,7 +62,9 @@ cpr_loop          SIGNOFF FAIL on slack    setup -25.05 ps (85 of 12,713 ends), 
 ================  =======================  =========================================  =========
 
 The loop partition's first run ended FAIL, since its slack miss was listed in signoff/pending
-only while the run was under way. Its second run and the top's are in section 6.
+only while the run was under way; its second run, with the same figures, ended SIGNOFF OPEN
+with slack as the one open check, and its record check passed against the figures of the
+first. The second runs of the lane group and the top are in section 6.
 
 The lane group's mutant run leaves five survivors and the loop partition's two; the top's
 three are in section 5. Coverage passes at every level. The DRC deck ran on 36 windows of
@@ -90,7 +92,9 @@ All 84 failing ends lie inside the loop partition and are its own cycle-6 paths;
 is unconstrained. The shift mode meets by 6.1 ns.
 
 The IR drop, summed over the levels, and each SRAM's power in the workload come from the
-whole runs (make power-check); the SRAMs take 0.139 to 0.145 mW each, almost all of it the
+whole runs (make power-check). VDD drops 1.99% in all (top 1.24%, lane group 0.26%, loop
+partition 0.48%) and VSS 1.89% (1.13%, 0.28%, 0.48%), against 3%; the loop partition's
+figure counts the 2 mW of each SRAM that the limits set. The SRAMs take 0.139 to 0.145 mW each, almost all of it the
 typical view's leakage, against the 2 mW that the IR analysis counts. Their internal power,
 16 uW, is under one percent of what a clock on every cycle would give, which is the gating
 of DR-9 at work. The route check holds SLVT at 25.3%, 30.4% and 13.9%, the floorplan check

@@ -16,3 +16,37 @@ cpr_lane_group,setup_slack_ns,0.001438
 cpr_lane_group,synth_cells,58455
 cpr_lane_group,timed_endpoints,25448
 cpr_lane_group,wire_length_um,373221
+cpr_loop,bench_cycles,6904
+cpr_loop,bench_gbaud,22.409
+cpr_loop,bench_stream_end_ns,3539.58
+cpr_loop,bench_stream_start_ns,1754.58
+cpr_loop,cell_area_um2,7370.7
+cpr_loop,core_area_um2,15158.5
+cpr_loop,die_area_um2,15559.8
+cpr_loop,excepted_endpoints,308
+cpr_loop,exceptions,10
+cpr_loop,hold_slack_ns,0.01077
+cpr_loop,max_delays_ns,10.714
+cpr_loop,period_ns,0.714
+cpr_loop,power_mw,29.028
+cpr_loop,setup_slack_ns,-0.025049
+cpr_loop,synth_cells,52367
+cpr_loop,timed_endpoints,26442
+cpr_loop,wire_length_um,468803
+cpr_top,bench_cycles,6904
+cpr_top,bench_gbaud,22.409
+cpr_top,bench_stream_end_ns,3539.58
+cpr_top,bench_stream_start_ns,1754.58
+cpr_top,cell_area_um2,3082.07
+cpr_top,core_area_um2,93778.6
+cpr_top,die_area_um2,95187.6
+cpr_top,excepted_endpoints,364
+cpr_top,exceptions,15
+cpr_top,hold_slack_ns,0.008069
+cpr_top,max_delays_ns,14.714
+cpr_top,period_ns,0.714
+cpr_top,power_mw,156.634
+cpr_top,setup_slack_ns,0.02919
+cpr_top,synth_cells,7736
+cpr_top,timed_endpoints,19208
+cpr_top,wire_length_um,479711

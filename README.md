@@ -20,17 +20,18 @@ whole runs unless the row says otherwise.
 
 | Target | Limit | Measured (lane group / loop / top) | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | +1.44 ps / -25.05 ps (85 ends) / +27 ps with the partitions' views, but the loop's view gives -31.8 ps of minimum period | R07 |
+| Core clock at SS with OCV, setup | 0.714 ns | +1.44 ps / -25.05 ps (85 ends) / +29.19 ps with the partitions' views, whose loop view gives -31.8 ps of minimum period | R07 |
 | Flat timing across the hierarchy | 0 ps | func SS setup -25.26 ps (84 ends, all inside the loop partition), FF hold +8.46 ps; crossings +273 ps or more | R07 |
-| Hold at FF | 0 ps | +6.42 ps / sign-off pass / sign-off pass | R07 |
+| Hold at FF | 0 ps | +6.42 ps / +10.77 ps / +8.07 ps (worst over the corners) | R07 |
 | Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R07 |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
 | Loop latency | 14 cycles | 14 cycles, matched cycle for cycle against the model | bench |
 | SLVT share | 32% a level | 25.3% / 30.4% / 13.9% routed | R07 |
 | Utilization | 68% lane group, 62% loop | 67.0% / 62.8% placed | R07 |
 | Top channels | 12 um at most | 10.80, 10.78 and 6.05 um | R07 |
-| Static IR drop | 3% a rail over the levels, 1.5% a level | see runs/r07_signoff.rst | R07 |
+| Static IR drop | 3% a rail over the levels, 1.5% a level | VDD 1.99% (top 1.24%, lane group 0.26%, loop 0.48%), VSS 1.89% | R07 |
 | SRAM power (DR-9) | 2 mW an SRAM | 0.139 to 0.145 mW, estimates from the typical-only SRAM view | R07 |
+| Power in the sustained workload | no limit set | 33.3 mW a lane group, 29.0 mW loop, 156.6 mW the whole top (TT) | R07 |
 | Cells | 65,000 / 30,000 / 20,000 planned | 58,455 / 52,367 / 7,736 synthesized | R07 |
 
 ## Status
