@@ -131,3 +131,16 @@ over the handshake and drops the clip events in it, and the specification leaves
 cycle to the crossing, so the result looks like a later landing. It stays a listed weakness.
 The arguments for lane group 0, 11, 28 and 97 and loop 28 rest on how the top drives the
 partitions, not on the partitions' own ports.
+
+6. Second runs
+==============
+
+The lane group's second whole run, on the frozen RTL, ended SIGNOFF PASS with 27 checks, the
+record check included. The top's first run ended FAIL on levels (the lane group's run was
+older than the RTL change) and on its inherited slack miss; its second run, started while
+the partitions' second runs were under way, ended SIGNOFF FAIL on levels and record, with
+slack open: it found the lane group's folder emptied by that run, so it judged no lane group
+run and counted the lane groups' power as nothing (52.37 mW against the first run's
+156.63 mW). Both items are listed in signoff/pending. A top run after the partitions' runs,
+as make signoff orders them, has not been made. The summaries of the last runs are in
+runs/reports/.

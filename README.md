@@ -39,7 +39,9 @@ whole runs unless the row says otherwise.
 The design is **not signed off**. The lane group is: its whole sign-off run in both modes at
 SS, TT and FF ends in SIGNOFF PASS (R07). The loop partition's run passes every check but
 setup at SS, where 85 cycle-6 paths from the west pair sum over the SRAM row miss by up to
-25 ps; the top's run inherits that miss through the loop's timing view. Both misses, and
+25 ps; the top's run inherits that miss through the loop's timing view, and its last run
+also failed the levels and record checks because it ran while the partitions' runs rewrote
+their reports (runs/r07_signoff.rst, section 6); a top run after them is still to be made. Both misses, and
 every other known one, are listed with their figures in `signoff/pending`, including two
 algorithm checks at 0.5 and 1 GHz of frequency offset that fail because the lanes of a group
 share one phase. The flat timing, the scan shift simulation on every chain, the four-state
