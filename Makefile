@@ -67,7 +67,7 @@ endef
 FORCE:
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # ============================================================================
 # Stream to GDS
