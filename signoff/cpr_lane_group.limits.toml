@@ -38,3 +38,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.020]
+
+# ---------------------------------------------------------------- goals
+# Outline at RTL freeze: the cells at 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12100

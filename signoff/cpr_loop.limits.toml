@@ -41,3 +41,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.020]
+
+# ---------------------------------------------------------------- goals
+# Outline at RTL freeze: the cells and SRAMs at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15900

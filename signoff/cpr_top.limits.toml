@@ -83,3 +83,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_gbaud"
 min = 22.4
+
+# Outline at RTL freeze: the partitions at 68% and 62% utilization, channels of
+# 12 um at most, in a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 89000
