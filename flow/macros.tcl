@@ -39,32 +39,34 @@ proc snap {value step} {
 switch $design {
   cpr_loop {
     # ========================================================================
-    # SRAMs side by side, centred and flush with the north edge
+    # SRAMs at the ends of the band, flush with the north edge
     # ========================================================================
 
-    set row {}
-    set total 0.0
-    set index 0
+    # Those that face east fill the west end from the edge in, those that
+    # face west the east end; the outer SRAM of each end keeps a pin channel.
+    set west {}
+    set east {}
     foreach {pattern orientation} $MACRO_ORDER {
-      set inst [macro_named $pattern]
-      lassign [size_of $inst] width height
-      lappend row $inst $orientation $width $height
-      set total [expr {$total + $width}]
-      if {$index == 0 || $index == 2} {
-        set total [expr {$total + $MACRO_PIN_CHANNEL}]
+      if {$orientation eq "MY"} {
+        lappend west [macro_named $pattern]
+      } else {
+        set east [linsert $east 0 [macro_named $pattern]]
       }
-      incr index
     }
 
-    set x [snap [expr {($die_width - $total) / 2}] $WIDTH_STEP]
-    set index 0
-    foreach {inst orientation width height} $row {
-      place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $height}]] -orientation $orientation
-      set x [expr {$x + $width}]
-      if {$index == 0 || $index == 2} {
-        set x [expr {$x + $MACRO_PIN_CHANNEL}]
-      }
-      incr index
+    set x [expr {ceil($CORE_MARGIN / $WIDTH_STEP) * $WIDTH_STEP}]
+    foreach inst $west {
+      lassign [size_of $inst] width height
+      place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $height}]] -orientation MY
+      set x [expr {ceil(($x + $width + $MACRO_PIN_CHANNEL) / $WIDTH_STEP) * $WIDTH_STEP}]
+    }
+
+    set x [expr {$die_width - $CORE_MARGIN}]
+    foreach inst $east {
+      lassign [size_of $inst] width height
+      set x [expr {floor(($x - $width) / $WIDTH_STEP) * $WIDTH_STEP}]
+      place_macro -macro_name [$inst getName] -location [list $x [expr {$die_height - $height}]] -orientation R0
+      set x [expr {$x - $MACRO_PIN_CHANNEL}]
     }
   }
   cpr_top {

@@ -16,6 +16,7 @@ TOP_LAYER = {"cpr_lane_group": "M5", "cpr_loop": "M6", "cpr_top": "M7"}
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_LIMIT = 12.0
 EDGE_TOLERANCE = 0.3
+END_GAP = 2.0
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
@@ -196,8 +197,12 @@ def overlaps(a, b):
 
 
 def check_utilization(report, design, macros, target):
-    rows = design["rows"]
-    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+    # The core spans the rows and the macros, since rows stop at a macro
+    # that stands at an end of the core.
+    boxes = [(r[0], r[1], r[2], r[1] + 0.27) for r in design["rows"]]
+    boxes += [box_of(c, macros) for c in design["components"].values()
+              if c["location"] is not None and macros[c["master"]]["class"].startswith("BLOCK")]
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
     for component in design["components"].values():
@@ -296,8 +301,18 @@ def check_loop_macros(report, design, macros, settings):
     if len(placed) == len(order) // 2:
         in_order = all(a[2] <= b[0] + 0.001 for a, b in zip(placed, placed[1:]))
         report.check("macro order", in_order, "SRAMs west to east as planned" if in_order else "SRAMs out of order or overlapping")
-        span = (placed[0][0] + placed[-1][2]) / 2
-        report.check("macro centre", abs(span - (x0 + x1) / 2) <= 1.0, f"SRAM row centred at {span:.1f} um, die centre {(x0 + x1) / 2:.1f} um")
+        # The SRAMs facing east stand at the west end, those facing west at
+        # the east end, each end within a row of taps of the die edge.
+        faces = order[1::2]
+        west = [box for box, face in zip(placed, faces) if face == "MY"]
+        east = [box for box, face in zip(placed, faces) if face != "MY"]
+        gaps = []
+        if west:
+            gaps.append(west[0][0] - x0)
+        if east:
+            gaps.append(x1 - east[-1][2])
+        report.check("macro ends", bool(west) and bool(east) and max(gaps) <= END_GAP,
+                     "SRAMs " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um from the west and east edges, at most {END_GAP} um")
 
     keep_out = [(b[0] - halo_x, b[1] - halo_y, b[2] + halo_x, b[3] + halo_y) for b in (box_of(c, macros) for c in blocks.values())]
     # Rows under an SRAM must be blocked only where the corridor beneath it is

@@ -14,14 +14,16 @@ set MAX_ROUTING_LAYER M6
 # Macros
 # ============================================================================
 
-# SRAMs from west to east, flush with the north edge. The west pair faces its
-# pins west (R0) and the east pair east (MY); each pair keeps a channel for
-# the pins of its inner SRAM.
+# SRAMs from west to east. Those facing their pins east (MY) stand at the
+# west end of the band and those facing west (R0) at the east end, so every
+# SRAM's pins face the middle. The tap stores and the descriptor store are
+# read and written only at burst start and end. The outer SRAM of each end
+# keeps a channel for its pins.
 set MACRO_ORDER {
-  *state_store*0* R0
-  *state_store*1* R0
-  *state_store*2* MY
+  *state_store*0* MY
   *desc_store*    MY
+  *state_store*1* R0
+  *state_store*2* R0
 }
 set MACRO_PIN_CHANNEL 6.048
 
@@ -64,10 +66,11 @@ set PIN_GROUPS {
   3 south {^tap3_ ^grad3_}
 }
 
-# The top's control logic sits west of the band; clocks, resets and ring
-# come in north, west of the SRAMs.
+# The top's control logic sits west of the band; its burst_ and desc_ pins
+# come in north, just east of the west SRAMs. Clocks, resets and ring come
+# in north as well.
 set PIN_SIDES {
-  west  0.5 {^burst_ ^desc_}
+  north 0.1 {^burst_ ^desc_}
   north 0.3 {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^ring_in_ ^ring_out_ ^scan_en$}
 }
 set SCAN_RING_PINS 0.3

@@ -11,16 +11,12 @@ set CHANNEL_WIDTH  10.0
 set STRIP_WIDTH    12.0
 set EDGE_MARGIN    8.0
 
-# Loop band: SRAM height, a corridor under the SRAMs and the south margin.
-# Every net between the west and east halves crosses the row of SRAMs, which
-# blocks M1 to M4. With the band only as tall as the SRAMs, M6 alone carried
-# them, about 750 tracks for 1,070 nets, and global routing overflowed; with
-# an 11 um corridor it passed, but detailed routing over the SRAMs did not
-# close after repair. The corridor is 17 um, about 1,050 more horizontal
-# tracks on M2, M4 and M6. The lane group outline follows from this height;
-# of the heights near it, 51.84, 54.00 and 62.64 um leave the top its north
-# and south margins once the outlines snap to the row grid.
-set LOOP_HEIGHT    62.64
+# Loop band: the SRAMs stand at its two ends, flush with the north edge, so
+# the band is as tall as an SRAM (42 um) with 1.2 um beneath it, and no net
+# of the shared datapath crosses an SRAM. Of the heights that fit the SRAMs,
+# 43.20 um is the one that leaves the top its north and south margins once
+# the outlines snap to the row grid (45.36 um leaves 7.3 um).
+set LOOP_HEIGHT    43.20
 
 # Utilization of the placed partitions, percent
 set LANE_GROUP_UTILIZATION 68

@@ -2,9 +2,9 @@
 # place.def
 # Loop partition placement that breaks its floorplan
 # ============================================================================
-# SRAM C faces west (R0) and SRAM B stands off the north edge; rows run
-# under the SRAMs; burst_load sits on the north edge; scan chain 0 holds a
-# ring_clk flop and chain 1 is missing; desc_valid stands on M7.
+# SRAM A faces west (R0) and SRAM B stands off the north edge; the SRAMs
+# stand in the middle, with rows under them; desc_valid stands on the west
+# edge on M7; scan chain 0 holds a ring_clk flop and chain 1 is missing.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
