@@ -81,10 +81,11 @@ IR drop over the levels and SRAM power (scripts/check_power.py), the scan shift 
 simulations and the equivalence proofs (tools/). A miss of any of them fails unless
 signoff/pending lists it under the check's key.
 
-Tools needed: the sign-off command `signoff`, Verilator 5, Yosys, OpenROAD, KLayout, Python 3.11
-with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Synthesis, the
-router, the simulator and the equivalence check are named, with their versions and the step
-each one runs, in [tools/README.rst](tools/README.rst).
+Tools needed: the sign-off command `signoff`, Verilator 5 (bench between sign-off runs),
+OpenROAD's `openroad` (layout pictures), KLayout (GDS stream), Python 3.11 with NumPy, and the
+ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Synthesis, placement and routing,
+simulation and the equivalence proofs run on the tools that [tools/README.rst](tools/README.rst)
+names, with their versions and the step each one runs.
 
 | Folder | Contents |
 |---|---|
