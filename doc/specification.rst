@@ -454,11 +454,48 @@ and a 0 is +64.
 ---------------
 
 All four lanes of a group share the group phase of its first lane. Lane j of a group
-therefore lags by j F, and once the loop settles the lanes of a group are off by (j - 1.5)
-F. The outer lanes see 0.042 rad for every 100 MHz of carrier offset. Without noise, the
-corner points of 64QAM cross a decision boundary at 0.134 rad, which is reached near 320 MHz
-of offset. For 16QAM the corner points cross at 0.295 rad, near 700 MHz. The noise margin is
-used up well before these figures.
+therefore lags by j F, where F is the carrier phase step of one symbol (0.028 rad for every
+100 MHz of offset). The taps are trained on the pilot lane while the phase detector weighs
+every data lane, so the settled phase lies between the pilot lane and the middle of the
+group. When the pilots fall in the first or last lane of a group, the farthest lane is up to
+2.1 F from the settled phase (offset range lane spread check), against 1.5 F for a phase
+centred on the group. The range below is derived with 2.2 F, which is 0.062 rad for every
+100 MHz.
+
+Without noise, the corner points of 64QAM cross a decision boundary at 0.134 rad and those of
+16QAM at 0.295 rad, which the farthest lane reaches at 218 and 477 MHz. The SNR is Es/N0 of
+each polarization as set in the channel model. The testbench cases use 24 dB. 64QAM misses
+the symbol error limit at 24 dB even without offset, because its decision distance is half
+that of 16QAM at nearly the same power and the noise alone gives an SER of 1.9e-3. 64QAM is
+therefore rated at 30 dB, where its corner points lie 6.9 standard deviations from the
+boundary, close to the 7.1 of 16QAM at 24 dB. The farthest lane's corner points are held
+3.2 standard deviations from the boundary. They then add less than 1e-4 to the SER, a tenth
+of the limit, because the limit allows one error in a half burst.
+
+The limit is an SER of at most 1e-3 over the 1,984 data symbols in the second half of a
+4,095-symbol burst, where a symbol is in error when any of its four components is decided
+wrong. The derivation and the stated range are given in the table below (standard
+deviation per component in slicer units).
+
+=========  ======  =========  ============  ==================  ==============  ============
+Format     SNR     Std. dev.  Noise-free    Held 3.2 std. dev.  Steady state,   Stated range
+                              crossing      from the boundary   2.2 F
+=========  ======  =========  ============  ==================  ==============  ============
+16QAM      24 dB   4.5        0.295 rad     0.169 rad           274 MHz         +-75 MHz
+64QAM      30 dB   2.3        0.134 rad     0.074 rad           120 MHz         +-60 MHz
+=========  ======  =========  ============  ==================  ==============  ============
+
+The stated range is lower than the steady-state figure because a first burst starts from
+identity taps and must settle within the first half of the burst. Settling takes longer as
+the offset grows, and a few bursts stall with rising crosstalk until a late quadrant
+correction. The offset range edge checks run 96 bursts at plus and minus each stated edge,
+from identity taps with the pilots in every lane position of a group, and all of them meet
+the limit. At the edge the farthest lane's corner points still lie 6.1 (16QAM) and 5.1
+(64QAM) standard deviations from the boundary, so acquisition and not the lane spread sets
+the range. The same bursts at 1.5 times the edges (112 and 90 MHz) give one miss in 96 for
+each format, and at twice the edges 4 and 25 misses in 96 (``check_algorithm.py
+--edge-scale 1.5`` and ``2``). The DR-5 runs at 0.5 and 1 GHz lie beyond both ranges and
+miss the limit.
 
 7. Bursts and state
 ===================
@@ -537,9 +574,14 @@ any SRAM waits for a cycle with no load or write-back.
 The loop partition is a band across the middle of the die, with the two north lane groups
 above it and the two south lane groups below it. The symbol flow runs from the ingress strip
 on the west edge to the egress strip on the east edge along the two rows of lane groups and
-never crosses the loop partition. The figures below were the first estimates. The outlines now follow from the measured cell
-area at 68% utilization (lane group) and 62% (loop partition), which gave a lane group of
-190.9 x 62.6 um, a loop band of 342.1 x 45.4 um and a top of 414.7 x 207.4 um (run R03).
+never crosses the loop partition. The figures below were the first estimates. The outlines now
+follow from the measured cell area at 68% utilization (lane group) and 62% (loop partition),
+and from a band only as tall as an SRAM (section 8.2). They give a lane group of 188.8 x
+62.6 um (11,825 um2), a loop band of 362.0 x 43.2 um (15,639 um2) and a top of 410.4 x 205.2
+um (84,214 um2), within the outline goals of 12,100, 15,900 and 89,000 um2 (run R08). The
+band's height is 43.20 um, the SRAM's 42 um and 1.2 um beneath it. The taller heights that
+fit an SRAM and its halo on the row grid (45.36 and 47.52 um) leave the top a north and south
+margin under 8 um once the lane group outline snaps to whole row pairs.
 
 ==========================  =========================================================
 Item                        First estimate
@@ -572,12 +614,19 @@ above the loop partition, and no top route crosses it east to west. Vertical top
 (grant queue, scheduler, pilot locator) sits at the west end of the middle row, beside the
 loop partition's ``burst_`` and ``desc_`` pins.
 
-In the loop partition the four SRAMs stand side by side at the middle of the band, unrotated
-and flush with its north edge. The west pair is R0 with its pins facing the west half, and
-the east pair is MY with its pins facing the east half. The west half holds the logic of
-groups 0 and 2, the east half that of groups 1 and 3. The loop filter, accumulators and tap
-update sit beside the SRAMs, and their results cross over the SRAMs on M5 and M6. The rows
-below the SRAMs are blocked, because rows under 14 um beside a macro get no tap cells.
+The SRAMs are read and written only at burst start and end, so they stand at the two ends
+of the loop band, flush with its north edge, with their pins facing the middle. State store 0
+(taps A) and the descriptor store are at the west end in MY, state store 1 (taps B) and
+state store 2 (phase and frequency) at the east end in R0. The outer SRAM at each end keeps a
+6.048 um channel for its pins, and the rows beneath the SRAMs are blocked. The middle of the
+band holds the datapath that all four groups share: the reduce, unwrap, loop filter,
+accumulators, tap update and the start of the tap path. Groups 0 and 2 connect to the west
+half and groups 1 and 3 to the east half, so the two pair sums of cycle 6 meet at the middle
+over free rows. The ``burst_`` and ``desc_`` pins are on the north edge just east of the west
+SRAMs, where the top's nets from the control logic reach them through the channel. The first
+layouts (R03 to R07) placed the SRAMs side by side at the middle. The cycle-6 crossing then
+ran 130 um over them with no room for a buffer, and the 17 um corridor added beneath them
+made the band, and with it the top, about 10% larger.
 
 8.3 Pins
 --------
@@ -712,16 +761,20 @@ loop control register after global placement, with their inputs tied.
 12. Size and sign-off levels
 ============================
 
-The planned sizes are listed below. The cells are counted at the first synthesis, and LANES
-is then set within 2 to 4 to come nearest the plan, with at most about 110,000 synthesized
-cells in one level.
+The planned sizes are the synthesized cell counts of the frozen RTL, with LANES at 4. The
+first estimates (65,000, 30,000 and 20,000 cells) came before the RTL. The loop partition came
+out at 52,367 cells, mostly the tap rotation, which multiplies each ONU's taps by the cosine
+and sine of all four group phases. The top has 7,736 cells of its own, since the lane aligner
+and output assembler are registers and multiplexers only. The sign-off size ceiling is the
+cells figure of each level's limits file, twice the first estimate, because synthesis
+settings alone move a cell count by about half. Every level stays under it.
 
 ===============  ==============================  ===============================
 Level            Planned cells                   Sign-off configuration
 ===============  ==============================  ===============================
-cpr_lane_group   65,000 each                     signoff/cpr_lane_group.toml
-cpr_loop         30,000 plus four SRAMs          signoff/cpr_loop.toml
-cpr_top          20,000 of its own               signoff/cpr_top.toml
+cpr_lane_group   58,455 each                     signoff/cpr_lane_group.toml
+cpr_loop         52,367 plus four SRAMs          signoff/cpr_loop.toml
+cpr_top          7,736 of its own                signoff/cpr_top.toml
 ===============  ==============================  ===============================
 
 The rounding change has its own configurations for the loop partition and the top, with the

@@ -4,6 +4,7 @@
 # Tracking checks of the model against transmitted symbols
 # ------------------------------------------------------------------------------
 
+import argparse
 import math
 import sys
 
@@ -11,6 +12,7 @@ import numpy as np
 
 import cpr_model as cpr
 import gen_cases
+from channel import BAUD
 
 
 # ------------------------------------------------------------------------------
@@ -240,6 +242,97 @@ def lane_errors(case, index):
     return [round(rate(errors[late & (position == lane)]), 3) for lane in range(cpr.LANES)]
 
 
+# ------------------------------------------------------------------------------
+# Offset range
+# ------------------------------------------------------------------------------
+
+# name, offset edge and SNR of each modulation, derived in specification 6.9
+OFFSET_EDGES = {0: ("16QAM", 75e6, 24.0), 1: ("64QAM", 60e6, 30.0)}
+FAR_LANE_LIMIT = 2.2
+EDGE_START_LANES = (0, 5, 10, 15)
+EDGE_TRAINS = 12
+
+
+def offset_edge_case(modulation, offset, snr_db, train):
+    """Bursts at plus and minus the offset, with the pilots in each lane position of a group."""
+    seed = 4000 + 100 * modulation + train
+    case = gen_cases.Case(f"offset_edge_{modulation}_{train}", seed, 4000)
+    plans = []
+    for index, (sign, lane0) in enumerate([(sign, lane0) for sign in (1, -1)
+                                           for lane0 in EDGE_START_LANES]):
+        onu = 0xD0 + index
+        frequency = sign * offset
+        pilot_seed = (0xD00 + 29 * index + 7 * train) & 0xFFF
+        case.describe(onu, gen_cases.DEFAULT_16QAM._replace(seed=pilot_seed, modulation=modulation))
+        case.preload(onu, cpr.identity_taps(), gen_cases.acc_word(0.5),
+                     gen_cases.frequency_word(frequency))
+        channel = gen_cases.Channel(gain=gen_cases.BACKOFF, pol_angle=0.3, pol_phase=0.4,
+                                    phase=0.5, frequency=frequency, snr_db=snr_db)
+        plans.append((onu, 4095, lane0, channel))
+    case.resize(gen_cases.burst_train(case, 20, plans))
+    case.simulate()
+    return case
+
+
+def lane_phases(case, index):
+    """Residual carrier phase of each lane position in the second half, in radians."""
+    burst, plan, sent = case.bursts[index]
+    soft = soft_symbols(case, burst)
+    position = (burst.start + np.arange(burst.length)) % cpr.LANES
+    late = (np.arange(burst.length) >= burst.length // 2) & ~sent.pilot
+    phases = []
+    for lane in range(cpr.LANES):
+        chosen = late & (position == lane)
+        x = (soft[chosen, 0] + 1j * soft[chosen, 1]) * np.conj(sent.x[chosen])
+        y = (soft[chosen, 2] + 1j * soft[chosen, 3]) * np.conj(sent.y[chosen])
+        phases.append(float(np.angle(x.sum() + y.sum())))
+    return phases
+
+
+def check_offset_range(report, scale=1.0):
+    far_lanes = []
+    for modulation, (name, edge, snr_db) in OFFSET_EDGES.items():
+        offset = scale * edge
+        misses = 0
+        settled = 0
+        worst = (0.0, "no errors")
+        for train in range(EDGE_TRAINS):
+            case = offset_edge_case(modulation, offset, snr_db, train)
+            for index in range(len(case.bursts)):
+                burst, plan, sent = case.bursts[index]
+                errors = symbol_errors(case, index)
+                half = len(errors) // 2
+                late = rate(errors[half:])
+                misses += late > SER_LIMIT
+                early = np.flatnonzero(errors[:half])
+                settled = max(settled, int(early[-1]) + 1 if len(early) else 0)
+                frequency = plan.channel.frequency
+                pilot_lane = burst.start % cpr.LANES
+                where = f"{frequency / 1e6:+.0f} MHz, pilots in lane {pilot_lane}, train {train}"
+                if late > worst[0]:
+                    worst = (late, where)
+                if late <= SER_LIMIT:
+                    step = 2 * math.pi * abs(frequency) / BAUD
+                    far = max(abs(phase) for phase in lane_phases(case, index))
+                    far_lanes.append((far / step, far, f"{name} {where}"))
+        bursts = EDGE_TRAINS * 2 * len(EDGE_START_LANES)
+        report.check(f"offset range edge {name}", misses == 0,
+                     f"{bursts - misses} of {bursts} bursts at +-{offset / 1e6:.0f} MHz and "
+                     f"{snr_db:.0f} dB meet the limit, worst SER second half {worst[0]:.5f} "
+                     f"({worst[1]}), last error of the first half at data symbol {settled} "
+                     f"of {half}")
+
+    # bursts that miss the limit have no settled phase to measure from
+    if not far_lanes:
+        report.check("offset range lane spread", False, "no burst met the limit")
+        return
+    spread, far, where = max(far_lanes)
+    report.check("offset range lane spread", spread <= FAR_LANE_LIMIT,
+                 f"farthest lane {spread:.2f} lane steps ({far:.3f} rad) from the settled phase "
+                 f"({where}) over {len(far_lanes)} bursts that meet the limit, "
+                 f"limit {FAR_LANE_LIMIT}")
+
+
 def check_carry(report):
     case = gen_cases.case_dr10_carry()
     case.simulate()
@@ -304,12 +397,21 @@ def expected_term(value, shift, toward_zero):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--edge-scale", type=float,
+                        help="run only the offset range checks, at this multiple of the edges")
+    arguments = parser.parse_args()
+
     report = Report()
-    check_review2(report)
-    check_quadrant(report)
-    check_offsets(report)
-    check_carry(report)
-    check_rounding(report)
+    if arguments.edge_scale is None:
+        check_review2(report)
+        check_quadrant(report)
+        check_offsets(report)
+        check_offset_range(report)
+        check_carry(report)
+        check_rounding(report)
+    else:
+        check_offset_range(report, arguments.edge_scale)
     print(f"{report.failures} check(s) failed" if report.failures else "all checks passed")
     return 1 if report.failures else 0
 
