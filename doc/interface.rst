@@ -237,6 +237,19 @@ at 0xFFFF. CLIP_COUNT counts the cycles in which some active lane of the beat in
 a soft-symbol component clipped by the 8-bit saturation. The rows have no reset value, and a
 row that was never written reads an unknown value.
 
+A CLIP_COUNT access acts in one of two ``clk`` cycles, set by the node's handshake. Let
+the request's last byte be on ``ring_in_`` in ring cycle k. The node of hop h takes that byte
+at the end of ring cycle k+h and raises its request at the ``ring_clk`` edge that starts ring
+cycle k+h+2. With c the first ``clk`` cycle that starts at or after that edge, the first
+synchronizer stage takes the request at the start of cycle c, or of c+1 when it resolves
+late. The second stage and the edge register add one cycle each, so the register block sees
+the request for one cycle only, c+2 or c+3. A write clears the counter in that cycle, so
+clips of cycle c+1 and earlier are lost and clips from cycle c+4 on are counted. A read
+returns the count as it stands in that cycle, which includes every clip up to cycle c+1 and
+none from c+4 on. The clip of the beat on ``sym_in_data`` in cycle t falls in cycle t+6. The
+cycle of the access therefore starts 2 to 4 ``clk`` periods after the request edge, and that
+edge comes h+1 ring periods after the end of ring cycle k (16 ns for lane group 2).
+
 LOOP_CTRL holds the fields below. Bit 2 is reserved in the base revision and carries the
 rounding mode after the rounding change.
 
@@ -245,13 +258,16 @@ Bits     Field          Meaning
 =======  =============  =========================================================================
 [0]      unwrap_en      1 enables quadrant corrections (reset 1)
 [1]      lms_en         1 enables the tap update (reset 1)
-[2]      reserved       Reads 0 and ignores writes in the base revision. After the rounding change
-                        it holds the rounding mode (reset 0), and 1 selects rounding toward zero
+[2]      round_zero     1 selects rounding toward zero for the loop filter's P and I terms
+                        (reset 0). Reserved in the base revision, where it reads 0 and ignores
+                        writes
 [7:3]    reserved       read 0, writes ignored
 =======  =============  =========================================================================
 
-Bits 0 and 1 act on every update from the cycle after the write lands. Bit 2 is taken at a
-burst's load and holds for the whole burst. The descriptor row holds the fields below.
+Bits 0 and 1 act on every update from the cycle after the write lands. Bit 2 is read at a
+burst's load, in cycle tB-7, and holds for the whole burst, so a write that lands in cycle
+tB-8 or earlier applies to that burst (specification, section 11.1). A core reset clears bit 2
+and a ring reset alone keeps it. The descriptor row holds the fields below.
 
 =======  ========  ==================================================================
 Bits     Field     Meaning
@@ -435,9 +451,14 @@ outcome of every case in which two requests meet on one resource is listed below
    * - Illegal grant between two legal ones
      - It is dropped and leaves L_prev as the previous legal grant set it.
    * - LOOP_CTRL write during a burst
-     - Bits 0 and 1 act from the cycle after the write lands. Bit 2 waits for the next load.
+     - Bits 0 and 1 act from the cycle after the write lands. The burst in flight keeps the
+       rounding pairs registered at its load, and bit 2 applies from the next load. A write
+       that lands in cycle tB-8 of a burst or earlier applies to that burst.
    * - Counter increment and ring clear in the same cycle
      - The order is free. The counter reads 0 or 1 afterwards.
+   * - Clips around a CLIP_COUNT write
+     - The write clears the counter once, in cycle c+2 or c+3 of its request (section 6).
+       Clips up to cycle c+1 are lost and clips from c+4 on are counted.
    * - Ring access while the core is in reset
      - Status 2 at once (status 1 for ID), and nothing changes.
    * - Ring access while the ring is in reset

@@ -28,6 +28,8 @@ module cpr_tb;
   localparam int          ERROR_PRINT      = 60;
   localparam logic [23:0] START_SETUP      = 24'hFFFFFF;
   localparam logic [23:0] START_POST       = 24'hFFFFFE;
+  localparam int          EDGE_HISTORY     = 1024;
+  localparam int          RING_HISTORY     = 64;
 
   // register map
   localparam logic [2:0]  HOP_TOP          = 3'd0;
@@ -39,6 +41,7 @@ module cpr_tb;
   localparam logic [7:0]  ADDR_LOOP_CTRL   = 8'h01;
   localparam logic [7:0]  ADDR_ONU_SEL     = 8'h02;
   localparam logic [7:0]  ADDR_DESC        = 8'h03;
+  localparam logic [7:0]  ADDR_STATE_A_LO  = 8'h04;
   localparam logic [7:0]  ADDR_STATE_VALID = 8'h0A;
   localparam logic [7:0]  ADDR_CORRECTIONS = 8'h0B;
   localparam logic [31:0] LOOP_CTRL_RESET  = 32'h0000_0003;
@@ -56,6 +59,17 @@ module cpr_tb;
   // idle symbol traffic
   localparam int          VALID_LOW        = 0;
   localparam int          VALID_RANDOM     = 1;
+  localparam int          VALID_FULL_SCALE = 2;
+
+  // clip window bursts
+  localparam int          CLIP_STAGE       = 6;
+  localparam int          CLIP_BEATS       = 255;
+  localparam int          CLIP_DELAY       = 256;
+  localparam int          CLIP_MARGIN      = 24;
+  localparam logic [7:0]  CLIP_ONU         = 8'hC7;
+  localparam logic [31:0] CLIP_DESC        = 32'h0A43_35C1;
+  localparam logic [31:0] CLIP_LOOP_CTRL   = 32'h0000_0000;
+  localparam logic [15:0] CLIP_TAP         = 16'h7FFF;
 
   // ==========================================================================
   // Types
@@ -255,6 +269,16 @@ module cpr_tb;
   int     sweep_lost          = 0;
   int     sweep_survived      = 0;
 
+  // clock edge times, for the crossing windows
+  real    clk_edge_ns     [EDGE_HISTORY];
+  real    ring_edge_ns    [RING_HISTORY];
+  longint ring_edge_cycle [RING_HISTORY];
+
+  // clip window phase
+  bit         clip_window_on = 1'b0;
+  bit         clip_record_on = 1'b0;
+  logic [3:0] clip_groups [longint];
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -314,6 +338,7 @@ module cpr_tb;
     forever begin
       @(posedge clk);
       cyc = cyc + 1;
+      clk_edge_ns[cyc % EDGE_HISTORY] = $realtime;
       #(DRIVE_NS);
       drive_core();
       #(sample_delay_ns);
@@ -352,6 +377,12 @@ module cpr_tb;
       end
       case (drive_valid_mode)
         VALID_RANDOM: sym_in_valid = ($urandom_range(0, 3) != 0);
+        VALID_FULL_SCALE: begin
+          sym_in_valid = 1'b1;
+          for (int k = 0; k < 4 * SYMBOLS; k++) begin
+            sym_in_data[8*k +: 8] = $urandom_range(0, 1) ? 8'h7F : 8'h80;
+          end
+        end
         default:      sym_in_valid = 1'b0;
       endcase
       grant_data  = drive_grant_data;
@@ -405,6 +436,9 @@ module cpr_tb;
     beat = predict_beat(t, sym_in_valid === 1'b1);
     beat.known = core_live;
     predicted[t & 63] = beat;
+    if (clip_record_on) begin
+      record_clips(t, beat);
+    end
     if (t >= LATENCY) begin
       check_prediction(t);
     end
@@ -641,6 +675,8 @@ module cpr_tb;
     forever begin
       @(posedge ring_clk);
       ring_cyc = ring_cyc + 1;
+      ring_edge_ns[ring_cyc % RING_HISTORY]    = $realtime;
+      ring_edge_cycle[ring_cyc % RING_HISTORY] = ring_cyc;
       #(RING_PERIOD_NS - DRIVE_NS);
       sample_ring();
     end
@@ -1562,6 +1598,152 @@ module cpr_tb;
   endtask
 
   // ==========================================================================
+  // CLIP_COUNT clear and read windows
+  // ==========================================================================
+
+  // Every active lane of the clip window bursts clips: the taps stand near 2.0 with the LMS off and every input
+  // component is 127 or -128, so each polarization leaves the butterfly at 340 or more whatever the phase. A
+  // design that clips less reads a lower count and fails.
+  function automatic void record_clips(input longint t, input beat_t beat);
+    logic [3:0] groups;
+    for (int group = 0; group < 4; group++) begin
+      groups[group] = |beat.mask[4*group +: 4];
+    end
+    if (groups != '0) begin
+      clip_groups[t + CLIP_STAGE] = groups;
+    end
+  endfunction
+
+  // The node of hop h takes the request's last byte at the end of ring cycle sent+5+h and raises its request at
+  // the edge that starts ring cycle sent+h+7. The result is the first clk cycle that starts at or after that
+  // edge, or -1 when the edge is not in the history.
+  function automatic longint request_cycle(input longint sent, input int hop);
+    longint ring_index;
+    longint first;
+    real    edge_ns;
+    ring_index = sent + hop + 7;
+    if (ring_index > ring_cyc || ring_edge_cycle[ring_index % RING_HISTORY] != ring_index) begin
+      return -1;
+    end
+    edge_ns = ring_edge_ns[ring_index % RING_HISTORY];
+    first   = cyc;
+    if (clk_edge_ns[first % EDGE_HISTORY] < edge_ns) begin
+      return -1;
+    end
+    while (cyc - first < EDGE_HISTORY - 1 && clk_edge_ns[(first - 1) % EDGE_HISTORY] >= edge_ns) begin
+      first--;
+    end
+    return (cyc - first < EDGE_HISTORY - 1) ? first : -1;
+  endfunction
+
+  function automatic int clips_between(input int group, input longint first, input longint last);
+    int count;
+    count = 0;
+    for (longint c = first; c <= last; c++) begin
+      if (clip_groups.exists(c) && clip_groups[c][group]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The clear acts in cycle c+2 or c+3 of its request, and a clip in the same cycle may fall on either side, so
+  // the count starts in one of c+2 to c+4. A read ends its count in one of r+1 to r+3 in the same way.
+  function automatic void check_clip_value(input int group, input logic [31:0] value, input longint clear_cycle,
+                                           input longint end_low, input longint end_high, input string what);
+    int count;
+    int low;
+    int high;
+    bit found;
+    low   = -1;
+    high  = -1;
+    found = 1'b0;
+    for (longint first = clear_cycle + 2; first <= clear_cycle + 4; first++) begin
+      for (longint last = end_low; last <= end_high; last++) begin
+        count = clips_between(group, first, last);
+        found = found || (value == 32'(count));
+        low   = (low < 0 || count < low) ? count : low;
+        high  = (count > high) ? count : high;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: CLIP_COUNT %0d, the clips counted from the clear's window give %0d to %0d", what, value,
+                     low, high));
+    end
+  endfunction
+
+  task automatic phase_clip_window();
+    logic [31:0] value;
+    bit          ok;
+    longint      accepted;
+    longint      first_beat;
+    longint      last_clip;
+    longint      clear_cycle;
+    longint      read_cycle;
+    logic [2:0]  hop;
+    string       what;
+    phase = "clip window";
+    wait_bursts_done();
+
+    // taps near 2.0 in both polarizations, LMS and unwrap off
+    ring_write(HOP_LOOP, ADDR_ONU_SEL, {24'h0, CLIP_ONU}, "clip window: ONU_SEL");
+    ring_write(HOP_LOOP, ADDR_DESC, CLIP_DESC, "clip window: descriptor");
+    ring_write(HOP_LOOP, ADDR_STATE_A_LO, {16'h0, CLIP_TAP}, "clip window: row A low");
+    ring_write(HOP_LOOP, ADDR_STATE_A_LO + 8'd1, 32'h0, "clip window: row A high");
+    ring_write(HOP_LOOP, ADDR_STATE_A_LO + 8'd2, 32'h0, "clip window: row B low");
+    ring_write(HOP_LOOP, ADDR_STATE_A_LO + 8'd3, {16'h0, CLIP_TAP}, "clip window: row B high");
+    ring_write(HOP_LOOP, ADDR_STATE_A_LO + 8'd4, 32'h0, "clip window: row C low");
+    ring_write(HOP_LOOP, ADDR_STATE_A_LO + 8'd5, 32'h0, "clip window: row C high");
+    ring_write(HOP_LOOP, ADDR_STATE_VALID, 32'h1, "clip window: STATE_VALID");
+    ring_write(HOP_LOOP, ADDR_LOOP_CTRL, CLIP_LOOP_CTRL, "clip window: LOOP_CTRL");
+
+    clip_groups.delete();
+    clip_record_on   = 1'b1;
+    drive_valid_mode = VALID_FULL_SCALE;
+    for (int group = 0; group < 4; group++) begin
+      hop  = 3'(group + 1);
+      what = $sformatf("clip window, group %0d", group);
+      wait_burst_gap();
+      offer_grant(make_grant(CLIP_ONU, CLIP_DELAY, 16 * CLIP_BEATS), {what, ": grant"}, accepted);
+      if (accepted < 0) begin
+        break;
+      end
+      first_beat = accepted + CLIP_DELAY / 16;
+      last_clip  = first_beat + CLIP_BEATS - 1 + CLIP_STAGE;
+
+      // clear, then read while the burst still clips
+      while (cyc < first_beat) core_step();
+      ring_access(1'b1, hop, ADDR_CLIP_COUNT, {16'hFFFF, 16'(group)}, {what, ": clear"}, value, ok);
+      clear_cycle = request_cycle(ring_sent_cycle, hop);
+      ring_access(1'b0, hop, ADDR_CLIP_COUNT, 32'h0, {what, ": read in the burst"}, value, ok);
+      read_cycle = request_cycle(ring_sent_cycle, hop);
+      if (clear_cycle < 0 || read_cycle < 0) begin
+        fail($sformatf("%s: request edge not found in the clock edge history", what));
+        continue;
+      end
+      if (clear_cycle + 1 < first_beat + CLIP_STAGE + CLIP_MARGIN || read_cycle + 4 + CLIP_MARGIN > last_clip) begin
+        fail($sformatf("%s: windows at clk %0d and %0d leave too few clips around them (clips %0d to %0d)", what,
+                       clear_cycle, read_cycle, first_beat + CLIP_STAGE, last_clip));
+      end
+      if (ok) begin
+        check_clip_value(group, value, clear_cycle, read_cycle + 1, read_cycle + 3, {what, ": read in the burst"});
+      end
+
+      // every later clip counted
+      wait_bursts_done();
+      ring_access(1'b0, hop, ADDR_CLIP_COUNT, 32'h0, {what, ": read after the burst"}, value, ok);
+      if (ok) begin
+        check_clip_value(group, value, clear_cycle, cyc, cyc, {what, ": read after the burst"});
+      end
+      note($sformatf("%s: clear request seen from clk %0d, read from clk %0d, %0d clips after the burst", what,
+                     clear_cycle, read_cycle, value));
+    end
+    drive_valid_mode = VALID_LOW;
+    wait_bursts_done();
+    clip_record_on = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Case files
   // ==========================================================================
   function automatic bit load_case();
@@ -1676,6 +1858,10 @@ module cpr_tb;
       $error("no case");
       $finish;
     end
+
+    // the clip window phase runs with the register cases
+    clip_window_on = (case_name == "dr8_registers" || case_name == "ring_traffic");
+
     loaded = load_case();
     if (!loaded) begin
       $display("BENCH FAIL: case %s could not be read", case_name);
@@ -1684,7 +1870,7 @@ module cpr_tb;
     end
     watchdog_ns = 5000.0 + real'(stream_length + 4000) * period_ns * 1.5 + real'(op_count) * 2000.0 +
                   (ring_resets_on ? 400000.0 : 0.0) + (core_reset_ring_on ? 300000.0 : 0.0) +
-                  (reset_together_on ? 60000.0 : 0.0);
+                  (reset_together_on ? 60000.0 : 0.0) + (clip_window_on ? 30000.0 : 0.0);
 
     // both resets low from the start, released at random lengths above the minimum
     phase       = "reset";
@@ -1737,6 +1923,10 @@ module cpr_tb;
     phase = "post";
     foreach (post_ops[i]) begin
       run_case_op(post_ops[i], setup_ops.size() + timed_ops.size() + i, 1'b0);
+    end
+
+    if (clip_window_on) begin
+      phase_clip_window();
     end
 
     if (core_reset_ring_on) begin

@@ -31,7 +31,7 @@ model-check:
 check-cases:
 	rm -rf build/cases && mkdir -p build
 	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
-	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad tests/cases build/cases
+	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad -x clip_window_bad tests/cases build/cases
 
 # ============================================================================
 # Sign-off command
@@ -165,17 +165,45 @@ bench:
 	  last=$$(grep -v "^- " $(BENCH_BUILD)/$$run.log | tail -1); echo "$$run: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# The clip window phase must fail on RTL whose ring nodes repeat each request.
+BAD_CLIP       := tests/cases/clip_window_bad
+BAD_CLIP_BUILD ?= build/clip_window_bad
+
+.PHONY: clip-window-selftest
+test: clip-window-selftest
+
+clip-window-selftest:
+	rm -rf $(BAD_CLIP_BUILD) && mkdir -p $(BAD_CLIP_BUILD)
+	cp -r rtl $(BAD_CLIP_BUILD)/rtl
+	patch -p1 --forward --fuzz=0 -d $(BAD_CLIP_BUILD) < $(BAD_CLIP)/ring_node.patch
+	sed 's|^rtl/|$(BAD_CLIP_BUILD)/rtl/|' tb/files.f > $(BAD_CLIP_BUILD)/files.f
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cpr_tb \
+	  -Mdir $(BAD_CLIP_BUILD)/obj -f $(BAD_CLIP_BUILD)/files.f -v $(KIT_SEQ) > $(BAD_CLIP_BUILD)/build.log 2>&1
+	if $(BAD_CLIP_BUILD)/obj/Vcpr_tb +case=ring_traffic +period_ns=0.714 > $(BAD_CLIP_BUILD)/run.log 2>&1; then \
+	  grep -v '^- ' $(BAD_CLIP_BUILD)/run.log | tail -1; echo "the bench passed RTL that repeats ring requests"; exit 1; \
+	fi
+	grep '^ERROR \[clip window\]\|^BENCH' $(BAD_CLIP_BUILD)/run.log
+	while read -r line; do \
+	  grep -qF "$$line" $(BAD_CLIP_BUILD)/run.log || { echo "'$$line' not reported"; exit 1; }; \
+	done < $(BAD_CLIP)/expected.txt
+	echo "the clip window phase failed the repeating ring nodes on every listed line"
+
 include tools/sim.mk
 
 # ============================================================================
 # Layout picture for the README
 # ============================================================================
 
+# The top's picture opens the README; the partitions' show the loop band's
+# SRAMs and routes beside it.
 .PHONY: picture
-picture: $(FLOW)/cpr_top/final.def
-	QT_QPA_PLATFORM=offscreen LEVEL=cpr_top DEF=$< PICTURE=$(CURDIR)/doc/images/cpr_top_routed.png \
-	  openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1
-	convert doc/images/cpr_top_routed.png -resize 700x -colors 64 doc/images/cpr_top_routed.png
+picture: $(foreach level,$(LEVELS),$(FLOW)/$(level)/final.def)
+	for level in $(LEVELS); do \
+	  QT_QPA_PLATFORM=offscreen LEVEL=$$level DEF=$(FLOW)/$$level/final.def PICTURE=$(CURDIR)/doc/images/$${level}_routed.png \
+	    openroad -no_init -exit scripts/layout_picture.tcl > build/picture_$$level.log 2>&1; \
+	  convert doc/images/$${level}_routed.png -resize '700x>' -colors 64 doc/images/$${level}_routed.png; \
+	done
 
 include tools/scan.mk
 include tools/flat.mk
