@@ -14,12 +14,18 @@ FLAT_SCRIPT  := scripts/flat_timing.tcl
 FLAT_CHECK   := scripts/check_flat_timing.py
 FLAT_THREADS := 4
 
+SKEW_SCRIPT := scripts/flat_skew.tcl
+SKEW_CHECK  := scripts/check_skew.py
+
+# Liberty views that the top's layout was built against, one folder a level
+FLAT_VIEWS ?= build/flow
+
 # Sign-off output folders of the three levels, from their whole runs
 FLAT_RUN_cpr_top        ?= build/signoff/cpr_top
 FLAT_RUN_cpr_lane_group ?= build/signoff/cpr_lane_group
 FLAT_RUN_cpr_loop       ?= build/signoff/cpr_loop
 
-.PHONY: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest skew-check skew-check-selftest
 
 # ============================================================================
 # Sessions
@@ -37,6 +43,7 @@ define flat_session
   FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_THREADS=$(FLAT_THREADS) \
   FLAT_RUN_CPR_TOP=$(FLAT_RUN_cpr_top) FLAT_RUN_CPR_LANE_GROUP=$(FLAT_RUN_cpr_lane_group) \
   FLAT_RUN_CPR_LOOP=$(FLAT_RUN_cpr_loop) FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
+  FLAT_SKEW_REPORT=$(FLAT_DIR)/skew_$(1)_$(2).txt \
   laypnr -threads $(FLAT_THREADS) -no_init -exit $(FLAT_SESSION) > $(FLAT_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
   echo "$(1)_$(2): exit status $$status, $$(( $$(date +%s) - start )) s"; exit $$status ) &
 endef
@@ -46,8 +53,8 @@ endef
 # session fails, and the check then fails on what is missing.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*.rpt
-	@printf 'set_joint_inputs 0\nsource %s\n' $(FLAT_SCRIPT) > $(FLAT_SESSION)
+	@rm -f $(FLAT_DIR)/*.rpt $(FLAT_DIR)/skew_*.txt
+	@printf 'set_joint_inputs 0\nsource %s\nsource %s\n' $(FLAT_SCRIPT) $(SKEW_SCRIPT) > $(FLAT_SESSION)
 	@status=0; \
 	for corner in ss ff; do \
 	  $(call flat_session,func,$$corner) \
@@ -99,3 +106,36 @@ flat-timing-selftest:
 	    { echo "$$session did not name the missing parasitics"; exit 1; }; \
 	done
 	@echo "flat-timing failed on the missing parasitics in every session"
+
+# ============================================================================
+# Skew across the levels
+# ============================================================================
+
+# Reads the skew reports of the last flat-timing run in FLAT_DIR, which
+# must be newer than every layout file they name.
+skew-check:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	python3 $(SKEW_CHECK) $(FLAT_DIR) $(FLAT_VIEWS) $(FLAT_PENDING) > $(FLAT_DIR)/skew_check.txt || status=1; \
+	cat $(FLAT_DIR)/skew_check.txt; \
+	exit $$status
+
+# Reports edited by hand, each with its own faults, and small views: the
+# check must fail on each line that the case lists. The case is copied and
+# its reports touched, so that only the input that the case leaves out is
+# missing.
+SKEW_BAD      := tests/cases/skew_bad
+SKEW_SELFTEST := $(FLAT_DIR)/skew_selftest
+
+skew-check-selftest:
+	@rm -rf $(SKEW_SELFTEST) && mkdir -p $(FLAT_DIR)
+	@cp -r $(SKEW_BAD) $(SKEW_SELFTEST) && touch $(SKEW_SELFTEST)/skew_*.txt
+	@if python3 $(SKEW_CHECK) $(SKEW_SELFTEST) $(SKEW_SELFTEST)/views $(SKEW_SELFTEST)/pending \
+	  > $(SKEW_SELFTEST)/check.txt; then \
+	  cat $(SKEW_SELFTEST)/check.txt; echo "check_skew passed the bad reports"; exit 1; \
+	fi
+	@cat $(SKEW_SELFTEST)/check.txt
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(SKEW_SELFTEST)/check.txt || { echo "'$$line' not reported"; exit 1; }; \
+	done < $(SKEW_BAD)/expected.txt
+	@echo "check_skew failed the bad reports on every listed line"
