@@ -31,7 +31,7 @@ model-check:
 check-cases:
 	rm -rf build/cases && mkdir -p build
 	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
-	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad -x clip_window_bad tests/cases build/cases
+	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad -x clip_window_bad -x skew_bad tests/cases build/cases
 
 # ============================================================================
 # Sign-off command
@@ -101,7 +101,7 @@ power-check-selftest:
 	done < $(BAD_POWER)/expected.txt
 	echo "check_power failed the bad runs on every listed line"
 
-signoff: signoff-cpr_top flat-timing power-check route-check check-floorplan scan-shift fourstate equiv
+signoff: signoff-cpr_top flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv
 	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log)
 
 # The summaries of the whole runs and the flat timing table, as committed in
@@ -115,6 +115,8 @@ excerpts:
 	done
 	{ echo "Flat timing across the hierarchy (make flat-timing), copied by make excerpts."; \
 	  echo "Worst slack in ps for each group of paths."; echo; cat build/flat/check.txt; } > runs/reports/flat_timing.txt
+	{ echo "Skew across the levels (make skew-check), copied by make excerpts."; echo; \
+	  cat build/flat/skew_check.txt; } > runs/reports/flat_skew.txt
 
 # ============================================================================
 # Everything that runs on each landing
@@ -143,7 +145,7 @@ check-route-selftest:
 	done < $(BAD_ROUTE)/expected.txt
 	echo "check_route failed the bad routed level on every listed line"
 
-test: check-cases model-check fourstate signoff-bench check-floorplan-selftest check-route-selftest flat-timing-selftest power-check-selftest place check-floorplan route-check equiv-selftest equiv scan-shift-selftest scan-shift signoff-early
+test: check-cases model-check fourstate signoff-bench check-floorplan-selftest check-route-selftest flat-timing-selftest skew-check-selftest power-check-selftest place check-floorplan route-check equiv-selftest equiv scan-shift-selftest scan-shift signoff-early
 
 ci: test
 
