@@ -68,6 +68,7 @@ FORCE:
 
 include tools/tools.mk
 include tools/equiv.mk
+include eco/eco.mk
 
 # ============================================================================
 # Stream to GDS

@@ -747,16 +747,87 @@ doc/design_review.rst.
 11. Rounding change (ECO)
 =========================
 
+11.1 Rounding mode
+------------------
+
 After netlist freeze one functional change is made. The loop filter's proportional and
 integral terms change from round to nearest to rounding toward zero when LOOP_CTRL bit 2 is
-set. The bit resets to 0 and is taken at the next burst load. Rounding toward zero uses the
-constant pair 0 and 2^s - 1 (section 6.2), so the change touches only the load logic that
-derives the pairs, and the timed sign-select path of cycle 7 stays as it is.
+set. Rounding toward zero uses the constant pair 0 and 2^s - 1 (section 6.2), so the change
+touches only the load logic that derives the pairs, and the timed sign-select path of cycle 7
+stays as it is.
+
+The bit is 0 after a core reset, and a ring reset alone keeps it. It is read at the burst's
+load. The four rounding constants are registered at the end of cycle tB-7 from the bit as it
+stands in that cycle, and they hold from tB-6 until the next load. A write that lands in cycle
+tB-8 or earlier therefore applies to the burst, and a later write applies from the next load.
+A burst in flight always keeps the pairs of its own load.
+
+11.2 Frozen design
+------------------
 
 The clock tree and everything outside the loop partition are frozen, and at most 250 cells
 may be added, moved or resized. The new flop joins an existing clock leaf and the loop
 partition's scan chain. Spare gates and spare flops are placed near the load logic and the
 loop control register after global placement, with their inputs tied.
+
+11.3 Sources of the revision
+----------------------------
+
+The frozen RTL, model, testbench and cases stay as they are, so that the base databases can
+still be rebuilt. The changes of the revision are the patches listed below, which
+``make eco-src`` applies to a copy in build/eco/src. A hunk that does not apply exactly stops
+the target, and the copy's cases must then equal what its patched generator writes.
+
+================  =========================================================================
+Patch             Content
+================  =========================================================================
+eco/rtl.patch     LOOP_CTRL bit 2, its path to the burst configuration, toward-zero pairs
+eco/model.patch   rounding mode on in the model, phase error of each update in the trace,
+                  dead-band case in the generator
+eco/tb.patch      a second case in one run (``+next``), the case folder (``+cases``), bit 2
+                  set across each reset alone
+eco/cases.patch   case eco_deadband, and the bit 2 read-back of dr8_registers
+================  =========================================================================
+
+``make eco-bench`` runs every case on the patched RTL through the sign-off command's bench
+with the loop partition's limits. The dead-band case follows dr7_rounding in the same run, so
+the bench keeps to the twelve runs that the command allows. The patched generator writes every
+other case exactly as the base one does, so with bit 2 at 0 the revision matches the base
+revision cycle for cycle. Only dr8_registers changes. It writes 0xFD to LOOP_CTRL and now reads
+back 0x05 instead of 0x01, with the same outputs.
+
+11.4 Dead band
+--------------
+
+Case eco_deadband shows the reason for the change, the dead-band effect of a rounded recursion
+(thesis on quantization law digital filters, section 1.5). Two ONUs have the same descriptor
+(64QAM, sp = 4, si = 12, LMS shifts of 15, which leave the taps at identity) and the same
+loaded state, one sine-table step behind a carrier phase of -0.7 rad and 5 units off in
+frequency. Each takes two bursts of 4,095 symbols with the same noise-free samples and no
+carrier offset. The first ONU runs with round to nearest. A LOOP_CTRL write of 0x07 starts
+during its second burst, which keeps its pairs, and the second ONU runs with rounding toward
+zero. At si = 12 the band of section 6.4 is 2,047 for round to nearest and 4,095 toward zero.
+The case fails unless the first ONU's frequency word moves at least four times each way in its
+last burst with every PE inside 4,095, and the second ONU's word moves in its first burst and
+never in its last.
+
+The table gives the case as the model writes it in ``make eco-src``. ``make eco-bench``
+matches its outputs cycle for cycle, and the F that it reads back after each ONU's last burst.
+
+===================  =====  =================  =========  ================
+ONU, rounding        Burst  F steps, up/down   F at end   Largest abs(PE)
+===================  =====  =================  =========  ================
+0xE1, to nearest     1      103 / 0            108        5,968
+0xE1, to nearest     2      16 / 10            114        2,736
+0xE2, toward zero    1      16 / 0             21         5,968
+0xE2, toward zero    2      0 / 0              21         3,072
+===================  =====  =================  =========  ================
+
+With round to nearest, every PE between 2,048 and 4,095 steps the integrator, and the phase
+word keeps dithering across a table step, so F never settles. Rounding toward zero gives a zero
+term for the same errors, and F stays at 21 units (110 Hz) once every PE is inside 4,095. With
+the model's rounding set to the base revision (``make eco-selftest``) the case fails its rest
+check, because the second ONU's F then moves 16 times up and 10 times down in its last burst.
 
 12. Size and sign-off levels
 ============================
