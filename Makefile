@@ -83,6 +83,19 @@ klayout -zz -rd def_file=$(FLOW)/$(1)/final.def -rd sources=$(FLOW)/$(1)/final.s
 endef
 
 # ============================================================================
+# Extraction for the routed figures
+# ============================================================================
+
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null | head -1)
+
+# $(call extract,LEVEL): OpenROAD's extraction of the final DEF, as at sign-off
+define extract
+@mkdir -p $(FLOW)/$(1)/logs
+RESULTS_DIR=$(FLOW)/$(1) openroad -no_splash -no_init -threads $(LAYOUT_THREADS_$(1)) -exit flow/extract.tcl \
+  2>&1 | tee $(FLOW)/$(1)/logs/extract.log
+endef
+
+# ============================================================================
 # Rules by level
 # ============================================================================
 
@@ -146,6 +159,32 @@ $(FLOW)/$(1)/$(1)_ff.lib: $(FLOW)/$(1)/views.hash $(FLOW)/$(1)/views.sdc
 	$$(call layout,$(1),flow/abstract.tcl,$(FLOW)/$(1)/final.odb,,$(FLOW)/$(1)/views.sdc,view_ff)
 endef
 
+# $(call extract_rules,LEVEL)
+define extract_rules
+$(FLOW)/$(1)/rcx.hash: $(FLOW)/$(1)/final.def $(FLOW)/$(1)/final.sources flow/extract.tcl flow/settings/asap7.tcl FORCE
+	$$(call stamp,$(FLOW)/$(1)/rcx.hash,$(FLOW)/$(1)/final.def $(FLOW)/$(1)/final.sources flow/extract.tcl flow/settings/asap7.tcl,$(EXTRACT_VERSION))
+
+$(FLOW)/$(1)/final.rcx.spef: $(FLOW)/$(1)/rcx.hash
+	$$(call extract,$(1))
+endef
+
+# $(call timing_rules,LEVEL,CORNER): the routed figures, worst paths and
+# electrical limits of one corner, each corner in a session of its own. The
+# top reads the partitions' views of the same corner.
+corner_figures = $(addprefix $(FLOW)/$(1)/reports/final_$(2).,figures electrical.rpt parasitics.rpt)
+timing_inputs  = $(FLOW)/$(1)/final.odb $(FLOW)/$(1)/final.rcx.spef flow/timing.tcl $(SETTINGS) flow/settings/$(1).tcl \
+                 constraints/$(1).func.sdc $(if $(filter cpr_top,$(1)),$(foreach block,$(BLOCKS),$(FLOW)/$(block)/$(block)_$(2).lib))
+
+define timing_rules
+$(FLOW)/$(1)/timing_$(2).hash: $(call timing_inputs,$(1),$(2)) FORCE
+	$$(call stamp,$(FLOW)/$(1)/timing_$(2).hash,$(call timing_inputs,$(1),$(2)),$(LAYOUT_VERSION) $(2))
+
+$(call corner_figures,$(1),$(2)): export TIMING_CORNER := $(2)
+
+$(call corner_figures,$(1),$(2)) &: $(FLOW)/$(1)/timing_$(2).hash
+	$$(call layout,$(1),flow/timing.tcl,$(FLOW)/$(1)/final.odb,,constraints/$(1).func.sdc,timing_$(2))
+endef
+
 previous_stage = $(if $(filter 1,$(2)),,$(call stage_out,$(1),$(word $(shell expr $(2) - 1),$(STAGES_$(1)))))
 level_stages   = $(foreach index,$(shell seq 1 $(words $(STAGES_$(1)))),$(eval $(call stage_rules,$(1),$(word $(index),$(STAGES_$(1))),$(call previous_stage,$(1),$(index)))))
 
@@ -153,6 +192,8 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(call level_stages,$(level)))
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call extract_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call timing_rules,$(level),$(corner)))))
 
 $(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
 
@@ -174,9 +215,11 @@ place: place-cpr_lane_group place-cpr_loop place-cpr_top
 
 level_views = $(FLOW)/$(1)/$(1).lef $(foreach corner,$(CORNERS),$(FLOW)/$(1)/$(1)_$(corner).lib)
 
-route-cpr_lane_group: $(FLOW)/cpr_lane_group/final.def $(FLOW)/cpr_lane_group/final.gds $(call level_views,cpr_lane_group)
-route-cpr_loop:       $(FLOW)/cpr_loop/final.def $(FLOW)/cpr_loop/final.gds $(call level_views,cpr_loop)
-route-cpr_top:        $(FLOW)/cpr_top/final.def $(FLOW)/cpr_top/final.gds
+level_figures = $(foreach corner,$(CORNERS),$(call corner_figures,$(1),$(corner)))
+
+route-cpr_lane_group: $(FLOW)/cpr_lane_group/final.def $(FLOW)/cpr_lane_group/final.gds $(call level_views,cpr_lane_group) $(call level_figures,cpr_lane_group)
+route-cpr_loop:       $(FLOW)/cpr_loop/final.def $(FLOW)/cpr_loop/final.gds $(call level_views,cpr_loop) $(call level_figures,cpr_loop)
+route-cpr_top:        $(FLOW)/cpr_top/final.def $(FLOW)/cpr_top/final.gds $(call level_figures,cpr_top)
 
 route: route-cpr_lane_group route-cpr_loop route-cpr_top
 

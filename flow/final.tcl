@@ -1,6 +1,6 @@
 # ============================================================================
 # final.tcl
-# Fill, checks, final database and the routed figures
+# Fill, checks, final database and parasitics
 # ============================================================================
 
 set corners {ss ff}
@@ -37,17 +37,12 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # ============================================================================
-# Figures on extracted wires
+# Parasitics and cells
 # ============================================================================
 
+# The parasitics serve the views and the hand-off. The routed figures come
+# from flow/timing.tcl, one corner a session.
 extract_routed $results/final.spef
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-report_corners final
-report_clock_skew
-report_clock_latency
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
-report_stage final
 report_cell_usage > $reports/final.cells.rpt
 
 # ============================================================================

@@ -27,6 +27,7 @@ def report_lines(path):
 CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(R|L|SL)\s+\S+\s*\(")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SLVT_LIMIT = 32.0
+CORNERS = ("ss", "tt", "ff")
 
 
 def threshold_counts(netlist):
@@ -50,27 +51,31 @@ def main():
     reports = results / "reports"
     misses = []
 
-    # Slack at each corner
-    figures = report_lines(reports / "final.figures")
-    pattern = re.compile(r"^final\s+(\w+)\s+(setup|hold)\s+worst\s+(-?[\d.]+)\s+total\s+(-?[\d.]+)$")
-    seen = set()
-    for line in figures:
-        match = pattern.match(line)
-        if not match:
-            raise SystemExit(f"check_route: unread line in final.figures: {line}")
-        corner, kind, worst, total = match[1], match[2], float(match[3]), float(match[4])
-        seen.add((corner, kind))
-        print(f"{level} {corner} {kind}: worst {worst:+.2f} ps, total {total:.2f} ps")
-        if worst < 0:
-            misses.append((f"route_{level}_{corner}_{kind}", f"worst {worst:+.2f} ps"))
-    for needed in [("ss", "setup"), ("ss", "hold"), ("ff", "setup"), ("ff", "hold")]:
-        if needed not in seen:
-            raise SystemExit(f"check_route: no {needed[0]} {needed[1]} figure in final.figures")
+    # Slack at each corner, each timed in a session of its own
+    pattern = re.compile(r"^final_(\w+)\s+(\w+)\s+(setup|hold)\s+worst\s+(-?[\d.]+)\s+total\s+(-?[\d.]+)$")
+    for corner in CORNERS:
+        name = f"final_{corner}.figures"
+        seen = set()
+        for line in report_lines(reports / name):
+            match = pattern.match(line)
+            if not match or match[1] != corner or match[2] != corner:
+                raise SystemExit(f"check_route: unread line in {name}: {line}")
+            kind, worst, total = match[3], float(match[4]), float(match[5])
+            seen.add(kind)
+            print(f"{level} {corner} {kind}: worst {worst:+.2f} ps, total {total:.2f} ps")
+            if worst < 0:
+                misses.append((f"route_{level}_{corner}_{kind}", f"worst {worst:+.2f} ps"))
+        for kind in ("setup", "hold"):
+            if kind not in seen:
+                raise SystemExit(f"check_route: no {corner} {kind} figure in {name}")
 
-    # Rule markers, antennas and electrical limits: each report lists one
-    # violation a line and is empty when clean.
-    for name, report in [("drc", "final_drc.rpt"), ("antenna", "final_antenna.rpt"),
-                         ("electrical", "final.electrical.rpt")]:
+    # Rule markers, antennas, electrical limits and nets without parasitics:
+    # each report lists one violation a line and is empty when clean.
+    listings = [("drc", "final_drc.rpt"), ("antenna", "final_antenna.rpt")]
+    for corner in CORNERS:
+        listings += [(f"{corner}_electrical", f"final_{corner}.electrical.rpt"),
+                     (f"{corner}_parasitics", f"final_{corner}.parasitics.rpt")]
+    for name, report in listings:
         path = reports / report
         if not path.exists():
             raise SystemExit(f"check_route: missing {path}")
