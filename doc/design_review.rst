@@ -11,7 +11,8 @@ CPR port tracker design review
 ===========
 
 The plan was reviewed against the requirements before any design work, and each finding came
-with a failing case. A second review of the loop algorithm added R2-1 to R2-3. Bench tests are testbench runs selected with
+with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
+with its SRAMs at the ends (R08) added R3-1 to R3-5. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -127,6 +128,52 @@ listed below.
        solution.
      - Discard the gradient of a pilot beat whose pilots show one nonzero quadrant in both.
      - review2, check_algorithm.py
+     - passes
+   * - R3-0
+     - serious
+     - With the SRAMs side by side at the middle of the band, the cycle-6 pair sum crossed 130 um
+       over them with no room for a buffer (-25.05 ps at SS, R07), and the corridor beneath
+       them made the top 95,188 um2, over its 89,000 um2 goal.
+     - SRAMs at the band's two ends, pins facing inward, band 43.20 um tall (specification,
+       section 8.2).
+     - R08 loop whole run, check-floorplan
+     - slack passes (R08)
+   * - R3-1
+     - moderate
+     - 18 of 268 SRAM input pins have a slew over 227 ps at SS, the last point of the SRAM
+       view's tables (state store 2 ``addr_in[0]`` 293.7 ps). The address net runs 297 um from
+       one buffer at the west end to both east SRAMs. Sign-off's electrical check holds them to
+       320 ps only.
+     - Hold every SRAM input to 227 ps in the loop partition's constraints, so that repair
+       buffers those nets.
+     - a slew check of the macro input pins on the routed database
+     - open
+   * - R3-2
+     - minor
+     - The scan swap deletes each flop and creates its scan twin outside the top's control
+       region, so 6 of the 361 control cells stand in it (R08 top, R07 alike).
+     - Put each scan twin into the old flop's group.
+     - a region membership check in check_floorplan.py
+     - open
+   * - R3-3
+     - minor
+     - The 10% SRAM derate covers the SRAMs' delays, not their 50 ps setup and hold checks.
+       With 55 ps the worst FF hold into an SRAM falls from 22.06 to about 17 ps.
+     - Specification section 3 now says so. Both margins still pass.
+     - R08 loop whole run (slack)
+     - passes
+   * - R3-4
+     - minor
+     - The specification gave 9 to 11 um channels; the R08 top has 8.64, 10.78 and 8.64 um.
+     - Text corrected (section 9).
+     - check-floorplan (channel width)
+     - passes
+   * - R3-5
+     - minor
+     - A pin may stand over an SRAM (scan_out[4] 0.06 um inside state store 2), since the pin
+       tracks skip supply straps only. The pin is on M5, above the SRAM's M1 to M4.
+     - None needed while the pins stay on M5.
+     - R08 loop routing, 0 rule markers
      - passes
 
 2. Status

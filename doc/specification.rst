@@ -116,8 +116,8 @@ Lane group g carries lanes 4g to 4g+3 of the symbol bus. Macros, kit cells and s
 flops appear only inside the wrappers ``cpr_sram_256x64`` (fakeram_256x64, 16.72 x 42.0 um,
 no write mask), ``cpr_sram_256x32`` (fakeram7_256x32, 8.36 x 42.0 um), ``cpr_clock_gate``
 (ICGx1_ASAP7_75t_R), ``cpr_sync`` and ``cpr_reset_sync``. Both SRAM views are typical only
-(218 ps clock to output, 50 ps setup and hold). Sign-off derates them by 10%, and every SRAM
-timing figure is an estimate.
+(218 ps clock to output, 50 ps setup and hold). Sign-off derates their delays by 10%, but not
+their setup and hold checks, and every SRAM timing figure is an estimate.
 
 4. Pipeline
 ===========
@@ -687,7 +687,7 @@ share the rest.
 
 For ``clk`` that leaves 214 ps inside each partition. The placed partitions use 162 to 174 ps
 from clock to output pin and 41 to 103 ps from input pin to register (R03), so a crossing of
-the 9 to 11 um channels takes about 174 + 15 + 103 ps plus setup, about 330 of the 694 ps
+the 8.6 to 10.8 um channels (R08) takes about 174 + 15 + 103 ps plus setup, about 330 of the 694 ps
 left after uncertainty. The rest covers the skew between the partitions' clock trees.
 
 The budgets are given below. The ``shift`` mode gives every partition port 30% of 10 ns, as at

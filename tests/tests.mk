@@ -70,14 +70,16 @@ signoff-early: place
 # machine's memory), the partitions first, since the top's check of levels
 # reads their reports; then the project's own checks on the same layouts.
 # The verdict of each level is its report's last line; FAIL stops the target,
-# OPEN lets it go on to the other checks.
-SIGNOFF_JOBS := 4
+# OPEN lets it go on to the other checks. After a layout change,
+# SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS   := 4
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS_SIGNOFF))
 
 $(addprefix signoff-,$(LEVELS_SIGNOFF)): signoff-%: route handoff
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) > build/signoff/$*.log 2>&1 || { cat build/signoff/$*.log; exit 1; }
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$*.log 2>&1 || { cat build/signoff/$*.log; exit 1; }
 	cat build/signoff/$*.log
 
 signoff-cpr_loop: signoff-cpr_lane_group
