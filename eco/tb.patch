@@ -132,7 +132,7 @@
      $display("BENCH FAIL: watchdog expired after %0.1f ns in phase %s (%0d errors so far)%s", watchdog_ns, phase,
               error_count, first_failure == "" ? "" : {"; first failed check: ", first_failure});
      $error("watchdog expired");
-@@ -1853,6 +1919,7 @@
+@@ -1866,6 +1932,7 @@
      ring_resets_on     = $test$plusargs("ringresets");
      core_reset_ring_on = $test$plusargs("corereset_ring");
      reset_together_on  = $test$plusargs("resettogether");
@@ -140,8 +140,8 @@
      if (!$value$plusargs("case=%s", case_name)) begin
        $display("BENCH FAIL: no +case=NAME given");
        $error("no case");
-@@ -1929,6 +1996,11 @@
-       phase_clip_window();
+@@ -1950,6 +2017,11 @@
+       @(clip_window_done);
      end
  
 +    if (next_name != "") begin

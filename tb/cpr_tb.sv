@@ -1824,6 +1824,19 @@ module cpr_tb;
   // ==========================================================================
   // Sequence
   // ==========================================================================
+  // The clip window phase runs as a process of its own, which keeps the main
+  // sequence small enough for the simulator's coverage build to compile.
+  event clip_window_start;
+  bit   core_released;
+  bit   ring_released;
+  event clip_window_done;
+
+  initial begin : clip_window_process
+    @(clip_window_start);
+    phase_clip_window();
+    -> clip_window_done;
+  end
+
   initial begin : test_sequence
     int          period_ps;
     int          seed;
@@ -1876,16 +1889,23 @@ module cpr_tb;
     phase       = "reset";
     core_length = core_reset_cycles + $urandom_range(1, 40);
     ring_length = RING_RESET_MIN + $urandom_range(1, 6);
+    // join_none and a wait in place of join: the simulator's coverage build
+    // loses the join's state when it splits this long process.
+    core_released = 1'b0;
+    ring_released = 1'b0;
     fork
       begin
         repeat (core_length) core_step();
-        drive_rst_n = 1'b1;
+        drive_rst_n   = 1'b1;
+        core_released = 1'b1;
       end
       begin
         repeat (ring_length) ring_step();
-        ring_rst_n = 1'b1;
+        ring_rst_n    = 1'b1;
+        ring_released = 1'b1;
       end
-    join
+    join_none
+    wait (core_released && ring_released);
     repeat (RESET_SETTLE + $urandom_range(0, 31)) core_step();
 
     // setup operations
@@ -1926,7 +1946,8 @@ module cpr_tb;
     end
 
     if (clip_window_on) begin
-      phase_clip_window();
+      -> clip_window_start;
+      @(clip_window_done);
     end
 
     if (core_reset_ring_on) begin
