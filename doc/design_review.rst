@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -175,6 +175,15 @@ listed below.
      - None needed while the pins stay on M5.
      - R08 loop routing, 0 rule markers
      - passes
+   * - R3-6
+     - serious
+     - Found by the R08 top whole run, not by the review: the static drop at the top reaches
+       2.49% on VDD and 2.23% on VSS at the loop partition, against the top's 1.5% share
+       (1.24% in R07). The 43.20 um band has 8 M6 supply pins a rail instead of 12.
+     - Not yet made; the top's straps over the band and the loop partition's M6 pitch are the
+       places to look.
+     - the top's whole run (ir)
+     - open
 
 2. Status
 =========

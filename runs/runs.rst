@@ -10,7 +10,9 @@ corner (0.63 V, 100 C) with scan flops, 5% OCV derates and 20 ps setup uncertain
 are ideal before the clock tree, so hold figures at placement carry no weight. Overflow and
 router DRC counts are blank until the run reaches global and detailed routing. Hold of the
 routed runs is the FF figure. R06 slacks are the flow's own timer's; R07 slacks are the
-sign-off command's, and the top's rests on the partitions' timing views.
+sign-off command's, and the top's rests on the partitions' timing views. R08 flow rows are
+the flow's own timer with both corners in one session and the router's extraction, as the
+flow stood when they ran; R08 sign-off rows are the sign-off command's.
 
 .. list-table::
    :header-rows: 1
@@ -157,6 +159,76 @@ sign-off command's, and the top's rests on the partitions' timing views.
      - 0
      - 66,171
      - r07_signoff.rst
+   * - R08
+     - cpr_lane_group
+     - routed flow
+     - +4.96
+     - 0
+     - +6.57
+     - 6
+     - 0
+     - 7,797
+     - r08_loop_band.rst
+   * - R08
+     - cpr_loop
+     - global route
+     - -21.08
+     - -48
+     - +8.25
+     - 4
+     -
+     - 
+     - r08_loop_band.rst
+   * - R08
+     - cpr_loop
+     - routed flow
+     - +0.46
+     - 0
+     - +10.47
+     - 4
+     - 0
+     - 9,760
+     - r08_loop_band.rst
+   * - R08
+     - cpr_top
+     - routed flow
+     - +9.93
+     - 0
+     - +9.41
+     - 5
+     - 0
+     - 
+     - r08_loop_band.rst
+   * - R08
+     - cpr_loop
+     - sign-off, whole run
+     - +0.48
+     - 0
+     - +9.27
+     - 4
+     - 0
+     - 7,249
+     - r08_loop_band.rst
+   * - R08
+     - cpr_lane_group
+     - sign-off, whole run
+     - +6.30
+     - 0
+     - +5.52
+     - 6
+     - 0
+     - 
+     - r08_loop_band.rst
+   * - R08
+     - cpr_top
+     - sign-off, slack and IR
+     - +15.63
+     - 0
+     - +8.91
+     - 5
+     - 0
+     - 
+     - r08_loop_band.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.
