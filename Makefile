@@ -251,22 +251,28 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 # The placed levels against the floorplan and scan plan
 check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)
 	for level in $(LEVELS); do \
-	  python3 scripts/check_floorplan.py $$level $(FLOW)/$$level/place.def || status=1; \
+	  python3 scripts/check_floorplan.py $$level $(FLOW)/$$level/place.def --pending signoff/pending || status=1; \
 	done; exit $${status:-0}
 
 # The check must fail on a placement that breaks the plan, on each of the
-# checks that the case lists.
-BAD_FLOORPLAN := tests/cases/floorplan_bad
+# checks that the case lists. A listed line may carry the start of the
+# check's detail after the padded name. Each case is level:folder.
+BAD_FLOORPLAN       := tests/cases/floorplan_bad
+BAD_FLOORPLAN_CASES := cpr_loop:. cpr_top:cpr_top cpr_top:cpr_top_unparsed
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW)
-	if python3 scripts/check_floorplan.py cpr_loop $(BAD_FLOORPLAN)/place.def > $(FLOW)/floorplan_bad.txt; then \
-	  cat $(FLOW)/floorplan_bad.txt; echo "check_floorplan passed a bad placement"; exit 1; \
-	fi
-	cat $(FLOW)/floorplan_bad.txt
-	while read -r check; do \
-	  grep -q "^FAIL  $$check " $(FLOW)/floorplan_bad.txt || { echo "check '$$check' did not fail"; exit 1; }; \
-	done < $(BAD_FLOORPLAN)/expected.txt
-	echo "check_floorplan failed the bad placement on every listed check"
+	for case in $(BAD_FLOORPLAN_CASES); do \
+	  level=$${case%%:*}; folder=$(BAD_FLOORPLAN)/$${case#*:}; \
+	  pending=; [ -f $$folder/pending ] && pending="--pending $$folder/pending"; \
+	  if python3 scripts/check_floorplan.py $$level $$folder/place.def $$pending > $(FLOW)/floorplan_bad.txt; then \
+	    cat $(FLOW)/floorplan_bad.txt; echo "check_floorplan passed a bad placement in $$folder"; exit 1; \
+	  fi; \
+	  cat $(FLOW)/floorplan_bad.txt; \
+	  while read -r check; do \
+	    grep -q "^FAIL  $$check " $(FLOW)/floorplan_bad.txt || { echo "check '$$check' did not fail in $$folder"; exit 1; }; \
+	  done < $$folder/expected.txt; \
+	done
+	echo "check_floorplan failed every bad placement on every listed check"
 
 -include tests/tests.mk

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -18,6 +19,7 @@ CHANNEL_LIMIT = 12.0
 EDGE_TOLERANCE = 0.3
 END_GAP = 2.0
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+CONTROL_GROUP = "control"
 
 
 # ============================================================================
@@ -114,7 +116,8 @@ def statements(section):
 def read_def(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    design = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set()}
+    design = {"units": 1000.0, "rows": [], "components": {}, "pins": {}, "nets": {}, "special_layers": set(),
+              "regions": None, "groups": None, "declared": {}}
     sections = {}
     current = None
     for line in lines:
@@ -130,9 +133,10 @@ def read_def(path):
             x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
             units = design["units"]
             design["rows"].append((x / units, y / units, (x + count * step) / units))
-        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+        elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "GROUPS"):
             current = words[0]
             sections[current] = []
+            design["declared"][current] = int(words[1]) if len(words) > 1 and words[1].isdigit() else None
         elif words[0] == "END" and len(words) > 1 and words[1] == current:
             current = None
         elif current:
@@ -163,6 +167,25 @@ def read_def(path):
 
     for line in sections.get("SPECIALNETS", []):
         design["special_layers"].update(re.findall(r"\b(M\d+|Pad)\b", line))
+
+    # A region whose corners do not pair up keeps no box, so its check fails.
+    if "REGIONS" in sections:
+        design["regions"] = {}
+        for statement in statements(sections["REGIONS"]):
+            head = statement.split("+")[0]
+            corners = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", head)]
+            boxes = []
+            if corners and len(corners) % 2 == 0:
+                boxes = [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+                         for a, b in zip(corners[0::2], corners[1::2])]
+            design["regions"][head.split()[1]] = boxes
+
+    if "GROUPS" in sections:
+        design["groups"] = {}
+        for statement in statements(sections["GROUPS"]):
+            words = statement.split("+")[0].split()
+            region = re.search(r"\+ REGION (\S+)", statement)
+            design["groups"][words[1]] = {"members": set(words[2:]), "region": region.group(1) if region else None}
     return design
 
 
@@ -375,6 +398,53 @@ def check_top(report, design, macros, settings):
         report.check("strip width", abs(width - strip) <= 0.5, f"{name} {width:.2f} um, planned {strip} um")
 
 
+def inside(box, bound):
+    return bound[0] - 0.001 <= box[0] and bound[1] - 0.001 <= box[1] and box[2] <= bound[2] + 0.001 and box[3] <= bound[3] + 0.001
+
+
+def check_control_region(report, design, macros, settings):
+    patterns = tcl_list(settings.get("CONTROL_REGISTERS", ""))
+    regions = design["regions"]
+    groups = design["groups"]
+    problems = []
+    if not patterns:
+        problems.append("no CONTROL_REGISTERS in the settings")
+    for section, parsed in (("REGIONS", regions), ("GROUPS", groups)):
+        if parsed is None:
+            problems.append(f"no {section} section")
+        elif design["declared"][section] != len(parsed):
+            problems.append(f"{section} declares {design['declared'][section]}, {len(parsed)} parsed")
+    problems += [f"region {name} without a box" for name, boxes in (regions or {}).items() if not boxes]
+    group = (groups or {}).get(CONTROL_GROUP)
+    boxes = []
+    if groups is not None and group is None:
+        problems.append(f"no group {CONTROL_GROUP}")
+    elif group and group["region"] is None:
+        problems.append(f"group {CONTROL_GROUP} has no region")
+    elif group and regions is not None:
+        boxes = regions.get(group["region"], [])
+        if group["region"] not in regions:
+            problems.append(f"no region {group['region']}")
+    if problems:
+        report.check("control region", False, ", ".join(problems))
+        return
+
+    # Glob patterns, matched against the names as the floorplan stage does
+    names = sorted(name for name in design["components"] if any(fnmatch.fnmatchcase(name, p) for p in patterns))
+    strays = [name for name in names if name not in group["members"]]
+    outside = []
+    for name in names:
+        component = design["components"][name]
+        if component["location"] is None or not any(inside(box_of(component, macros), b) for b in boxes):
+            outside.append(name)
+    missed = sorted(set(strays) | set(outside))
+    detail = (f"{len(names) - len(missed)} of {len(names)} cells of {{{' '.join(patterns)}}} in group {CONTROL_GROUP} "
+              f"and inside region {group['region']}, {len(strays)} not in the group, {len(outside)} outside the region")
+    if missed:
+        detail += f": {' '.join(missed[:5])}"
+    report.check("control region", bool(names) and not missed, detail)
+
+
 def check_scan(report, design, macros, settings):
     clocks = tcl_list(settings["SCAN_CHAIN_CLOCKS"])
     first = int(settings["SCAN_CHAIN_FIRST"])
@@ -471,6 +541,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check a placed level against its floorplan and scan plan.")
     parser.add_argument("level", choices=sorted(TOP_LAYER))
     parser.add_argument("def_file")
+    parser.add_argument("--pending", help="open items; a row floorplan:LEVEL:CHECK lets that check fail")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.level)
@@ -485,6 +556,7 @@ def main():
     print(f"{arguments.level}: {arguments.def_file}")
     if arguments.level == "cpr_top":
         check_top(report, design, macros, settings)
+        check_control_region(report, design, macros, settings)
     else:
         check_utilization(report, design, macros, float(settings["CORE_UTILIZATION"]))
     if arguments.level == "cpr_loop":
@@ -493,9 +565,27 @@ def main():
     check_layers(report, design, settings, arguments.level)
     check_scan(report, design, macros, settings)
 
-    if report.failures:
-        print(f"{arguments.level}: {len(report.failures)} checks failed: {' '.join(sorted(set(report.failures)))}")
+    # A listed miss stays a FAIL line but does not fail the level; a listed
+    # check that passes is a stale row and does.
+    listed = set()
+    if arguments.pending:
+        prefix = f"floorplan:{arguments.level}:"
+        for line in open(arguments.pending).read().splitlines():
+            words = line.split()
+            if words and words[0].startswith(prefix):
+                listed.add(words[0][len(prefix):].replace("_", " "))
+    failed = set(report.failures)
+    for name in sorted(listed - failed):
+        print(f"FAIL  {name:20s} listed in {arguments.pending} but passes: stale row")
+    for name in sorted(listed & failed):
+        print(f"open  {name:20s} listed in {arguments.pending}")
+    unlisted = (failed - listed) | (listed - failed)
+    if unlisted:
+        print(f"{arguments.level}: {len(unlisted)} checks failed: {' '.join(sorted(unlisted))}")
         return 1
+    if failed:
+        print(f"{arguments.level}: all checks passed but the listed ones: {' '.join(sorted(failed))}")
+        return 0
     print(f"{arguments.level}: all checks passed")
     return 0
 
