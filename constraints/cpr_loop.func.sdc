@@ -38,6 +38,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The SRAM views' slew tables end at 227 ps. The partition holds every net to
+# that, so repair buffers the long address nets to the east SRAMs and no SRAM
+# input is read past its table; only those nets reach it.
+set_max_transition 227 [current_design]
+
 # ============================================================================
 # clk interfaces
 # ============================================================================

@@ -102,11 +102,14 @@ set_output_delay {*}[at_mean_arrival ring_clk] -min 0             [get_ports $ri
 
 # Each reset pin only clears its synchronizer, which releases it on its own
 # clock. The pin keeps a bound of one period of that clock on its wire, and
-# its removal against the clock has no meaning.
-set_input_delay {*}[at_mean_arrival clk]      -max [expr {round(0.30 * $clk_period)}]  [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk]      -min 0                                   [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] -max [expr {round(0.30 * $ring_period)}] [get_ports ring_rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0                                   [get_ports ring_rst_n]
+# its removal against the clock has no meaning. Its input delay counts from
+# the clock edge at the port, not from a register's clock pin, because
+# -ignore_clock_latency leaves a reference pin's tree in the arrival, where
+# it took 370 to 400 ps of the period.
+set_input_delay -clock clk      -max [expr {round(0.30 * $clk_period)}]  [get_ports rst_n]
+set_input_delay -clock clk      -min 0                                   [get_ports rst_n]
+set_input_delay -clock ring_clk -max [expr {round(0.30 * $ring_period)}] [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0                                   [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $clk_period  -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -79,10 +79,10 @@ set_output_delay {*}[at_mean_arrival ring_clk] -min 0              $ring_outputs
 # Each reset pin only clears its synchronizer, which releases it on its own
 # clock. The pin keeps a bound of one shift period on its wire, and its
 # removal against the clock has no meaning.
-set_input_delay {*}[at_mean_arrival clk]      -max $shift_outside [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk]      -min 0              [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] -max $shift_outside [get_ports ring_rst_n]
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0              [get_ports ring_rst_n]
+set_input_delay -clock clk      -max $shift_outside [get_ports rst_n]
+set_input_delay -clock clk      -min 0              [get_ports rst_n]
+set_input_delay -clock ring_clk -max $shift_outside [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0              [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -24,6 +24,11 @@ report_corners eco_before
 set setup_margin 5
 set failing [expr {[llength [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1]] +
                    [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1]]}]
+
+# The functional mode holds scan_en at 0, which hides the slew of its tree,
+# while sign-off holds that tree to the limits in both modes. The case is
+# lifted for the electrical count and its repair.
+unset_case_analysis [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 drt::check_drc -output_file $reports/eco_check.rpt -marker_name eco_check
 set markers [$block findMarkerCategory eco_check]
@@ -51,6 +56,7 @@ if {$failing || $electrical || [$markers getMarkerCount]} {
   # Slew and load keep 5% in hand, since sign-off's extraction read up to 2%
   # more slew than this one.
   repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   # Threshold swaps keep every cell's outline, so no wire moves for them;
   # they go first. A full repair follows where few ends still fail. Where
   # many input ports miss their budget, as in the loop partition, those paths
@@ -72,6 +78,31 @@ if {$failing || $electrical || [$markers getMarkerCount]} {
       unset_path_exceptions -setup -from [all_inputs]
     }
     repair_timing -hold -hold_margin 0 {*}$options
+
+    # Input port paths that still miss setup run through hold buffers, which
+    # the repair leaves as they are. Each such buffer takes the low threshold
+    # flavour of its cell, in the same outline, where its end keeps 8 ps of
+    # hold at the fast corner and gains setup.
+    set hold_keep 8
+    set swapped {}
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst eq "NULL" || [get_property $end slack_max] >= $setup_margin} continue
+        set name [get_full_name $inst]
+        set cell [get_property $inst ref_name]
+        if {[dict exists $swapped $name] || ![regexp {^(HB\d+xp67_ASAP7_75t_)R$} $cell -> stem]} continue
+        set before [get_property $end slack_max]
+        replace_cell $name ${stem}L
+        if {[get_property $end slack_min] < $hold_keep || [get_property $end slack_max] <= $before} {
+          replace_cell $name $cell
+        } else {
+          dict set swapped $name $cell
+        }
+      }
+    }
+    puts "eco: [dict size $swapped] hold buffers to the low threshold flavour"
   }
 
   # A marker that the router left is a pin it could not reach cleanly. The
@@ -90,6 +121,17 @@ if {$failing || $electrical || [$markers getMarkerCount]} {
     puts "eco: mirrored [$inst getName]"
   }
 
+  # The nets that a marker names lose their wires too, since a marker
+  # between a net and a block names no cell that could move.
+  foreach marker [$markers getAllMarkers] {
+    foreach source [$marker getSources] {
+      if {[$source getTypeName] eq "dbNet" && ![$source isSpecial] && [$source getWire] ne "NULL"} {
+        odb::dbWire_destroy [$source getWire]
+        puts "eco: unrouted [$source getName]"
+      }
+    }
+  }
+
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
@@ -98,6 +140,8 @@ if {$failing || $electrical || [$markers getMarkerCount]} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   report_corners eco
+} else {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 report_stage eco

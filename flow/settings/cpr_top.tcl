@@ -28,11 +28,19 @@ set CONTROL_REGISTERS {u_scheduler.* u_pilot_gen.* u_registers.* u_reset.*}
 # Rails and M5 straps in the strips and channels, M6 straps across the lane
 # groups to their M5 pins, M7 straps across the loop band to its M6 pins.
 # The M7 straps are the supply pins.
+#
+# Static drop analysis feeds a partition's whole current into the middle of
+# each of its supply pins, so the straps are set on the partitions' middles:
+# an M7 pair straddles the loop partition's middle (x = 205.2 um, VSS 0.4 um
+# west, VDD 0.4 um east), and the M6 pairs stand within 0.72 um of the lane
+# groups' middles in both rows (y = 165.24 and 39.98 um). With the R08 offsets
+# the nearest M7 strap stood 3.9 um from the loop's middle, and its 40 mA
+# through that much M6 gave a 2.49% drop (runs/r09_supply.rst).
 set GRID_PIN_LAYER M7
 set GRID_STRAPS {
   M5 0.12  0.072 5.4  1.5
-  M6 0.288 0.096 5.4  0.513
-  M7 0.544 0.256 10.8 2.0
+  M6 0.288 0.096 5.4  1.44
+  M7 0.544 0.256 10.8 9.32
 }
 
 # V6 cuts at the default pitch break the spacing rule.
