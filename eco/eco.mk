@@ -8,7 +8,9 @@ ECO_BUILD   := build/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
 
-.PHONY: eco-src eco-bench eco-selftest
+.PHONY: eco-src eco-bench eco-selftest eco-synth eco-layout eco-equiv eco-scan-shift eco-equiv-selftest eco-scan-shift-selftest
+
+include tools/eco.mk
 
 # The frozen sources stay as they are, so that make still rebuilds the base
 # databases. The patches apply to a copy, and any hunk that does not apply
@@ -40,3 +42,81 @@ eco-selftest: eco-src
 	cat $(ECO_SRC)/selftest.log
 	grep -q "AssertionError: eco_deadband: rounding toward zero moved F" $(ECO_SRC)/selftest.log
 	echo "the dead-band check failed the base rounding"
+
+# ============================================================================
+# Patched layout
+# ============================================================================
+
+eco-synth: $(ECO_SYNTH)/synth.v
+
+# The routed loop partition with the change, and all that the base flow
+# writes for it: database, DEF, netlist, GDS, parasitics, views and figures
+eco-layout: $(ECO_OUTPUTS)
+	cat $(ECO_FLOW)/reports/final_*.figures
+
+# ============================================================================
+# Unchanged levels
+# ============================================================================
+
+ECO_LANE_GROUP := $(ECO_BUILD)/flow/cpr_lane_group
+ECO_TOP        := $(ECO_BUILD)/flow/cpr_top
+
+.PHONY: eco-top
+
+# The lane group and the top keep their base layouts. Each is read and
+# written again into the revision's folder, because the frozen check needs
+# a database other than its start. The top is read with the revised loop
+# partition's abstract.
+# $(call carry,LEVEL,SOURCES)
+define carry
+@mkdir -p $(ECO_BUILD)/flow/$(1)/logs
+CARRY_SOURCES=$(2) CARRY_DEF_IN=$(FLOW)/$(1)/final.def CARRY_DEF_OUT=$(ECO_BUILD)/flow/$(1)/final.def \
+  openroad -no_splash -no_init -threads 2 -exit eco/carry.tcl 2>&1 | tee $(ECO_BUILD)/flow/$(1)/logs/carry.log
+endef
+
+$(ECO_LANE_GROUP)/final.def: $(FLOW)/cpr_lane_group/final.def $(FLOW)/cpr_lane_group/final.sources eco/carry.tcl
+	$(call carry,cpr_lane_group,$(FLOW)/cpr_lane_group/final.sources)
+
+# The top's sources name the revised partition's LEF and GDS in place of
+# the base ones, so that its GDS takes in the new layout.
+$(ECO_TOP)/final.sources: $(FLOW)/cpr_top/final.sources
+	@mkdir -p $(@D)/logs
+	test $$(grep -c '/flow/cpr_loop/' $<) -eq 2
+	grep -v '/flow/cpr_loop/' $< > $@
+	echo "lef $(abspath $(ECO_FLOW)/cpr_loop.lef)" >> $@
+	echo "gds $(abspath $(ECO_FLOW)/final.gds)" >> $@
+
+$(ECO_TOP)/final.def: $(FLOW)/cpr_top/final.def $(ECO_TOP)/final.sources $(FLOW)/cpr_lane_group/cpr_lane_group.lef \
+                      $(ECO_FLOW)/cpr_loop.lef eco/carry.tcl
+	$(call carry,cpr_top,$(ECO_TOP)/final.sources)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TOP)/final.sources $(FLOW)/cpr_lane_group/final.gds $(ECO_FLOW)/final.gds flow/gds.py
+	klayout -zz -rd def_file=$(ECO_TOP)/final.def -rd sources=$(ECO_TOP)/final.sources -rd out=$@ \
+	  -r flow/gds.py 2>&1 | tee $(ECO_TOP)/logs/gds.log
+
+eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+
+# ============================================================================
+# Sign-off of the revision
+# ============================================================================
+
+# Each level's whole run, after the base runs and one at a time, with the
+# verdict handling of the base levels. The top's check of levels reads the
+# revision's runs of both partitions.
+ECO_SIGNOFF := $(addprefix signoff-eco-,cpr_loop cpr_lane_group cpr_top)
+
+.PHONY: $(ECO_SIGNOFF)
+
+$(ECO_SIGNOFF): signoff-eco-%: $(ECO_RTL)
+	mkdir -p build/signoff
+	signoff run signoff/$*_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$*_eco.log 2>&1 || { cat build/signoff/$*_eco.log; exit 1; }
+	cat build/signoff/$*_eco.log
+
+signoff-eco-cpr_loop:       signoff-cpr_top eco-synth eco-layout
+signoff-eco-cpr_lane_group: signoff-eco-cpr_loop $(ECO_LANE_GROUP)/final.def
+signoff-eco-cpr_top:        signoff-eco-cpr_lane_group eco-top
+
+# Both revisions in the full sign-off; the revision's stage and its proof on
+# every landing
+signoff: signoff-eco-cpr_top
+test: eco-selftest eco-layout eco-equiv eco-equiv-selftest eco-scan-shift

@@ -104,7 +104,7 @@ power-check-selftest:
 	echo "check_power failed the bad runs on every listed line"
 
 signoff: signoff-cpr_top flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv
-	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log)
+	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log build/signoff/$(level)_eco.log)
 
 # The summaries of the whole runs and the flat timing table, as committed in
 # runs/reports/ with the run record.

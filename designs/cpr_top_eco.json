@@ -1,0 +1,122 @@
+{
+  "top": "cpr_top",
+  "files": [
+    "build/eco/src/rtl/cpr_pkg.sv",
+    "build/eco/src/rtl/cpr_clock_gate.sv",
+    "build/eco/src/rtl/cpr_lane.sv",
+    "build/eco/src/rtl/cpr_lane_butterfly.sv",
+    "build/eco/src/rtl/cpr_lane_derotate.sv",
+    "build/eco/src/rtl/cpr_lane_gradient.sv",
+    "build/eco/src/rtl/cpr_lane_group.sv",
+    "build/eco/src/rtl/cpr_lane_reduce.sv",
+    "build/eco/src/rtl/cpr_lane_regs.sv",
+    "build/eco/src/rtl/cpr_lane_slicer.sv",
+    "build/eco/src/rtl/cpr_loop.sv",
+    "build/eco/src/rtl/cpr_loop_burst.sv",
+    "build/eco/src/rtl/cpr_loop_config.sv",
+    "build/eco/src/rtl/cpr_loop_desc_store.sv",
+    "build/eco/src/rtl/cpr_loop_filter.sv",
+    "build/eco/src/rtl/cpr_loop_group_phase.sv",
+    "build/eco/src/rtl/cpr_loop_nco.sv",
+    "build/eco/src/rtl/cpr_loop_quadrant.sv",
+    "build/eco/src/rtl/cpr_loop_reduce.sv",
+    "build/eco/src/rtl/cpr_loop_regs.sv",
+    "build/eco/src/rtl/cpr_loop_round_select.sv",
+    "build/eco/src/rtl/cpr_loop_sincos.sv",
+    "build/eco/src/rtl/cpr_loop_state_store.sv",
+    "build/eco/src/rtl/cpr_loop_tap_rotate.sv",
+    "build/eco/src/rtl/cpr_loop_tap_update.sv",
+    "build/eco/src/rtl/cpr_loop_unwrap.sv",
+    "build/eco/src/rtl/cpr_reset_sync.sv",
+    "build/eco/src/rtl/cpr_ring_node.sv",
+    "build/eco/src/rtl/cpr_sincos_table.sv",
+    "build/eco/src/rtl/cpr_sram_256x32.sv",
+    "build/eco/src/rtl/cpr_sram_256x64.sv",
+    "build/eco/src/rtl/cpr_sync.sv",
+    "build/eco/src/rtl/cpr_top.sv",
+    "build/eco/src/rtl/cpr_top_egress.sv",
+    "build/eco/src/rtl/cpr_top_ingress.sv",
+    "build/eco/src/rtl/cpr_top_lane_aligner.sv",
+    "build/eco/src/rtl/cpr_top_output.sv",
+    "build/eco/src/rtl/cpr_top_pilot_gen.sv",
+    "build/eco/src/rtl/cpr_top_registers.sv",
+    "build/eco/src/rtl/cpr_top_reset.sv",
+    "build/eco/src/rtl/cpr_top_scheduler.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cpr_tb",
+    "files": [
+      "build/eco/src/tb/models/fakeram_256x64.v",
+      "build/eco/src/tb/models/fakeram7_256x32.v",
+      "build/eco/src/tb/cpr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload +cases=build/eco/src/tests/cases",
+      "+case=dr2_seeds +cases=build/eco/src/tests/cases",
+      "+case=dr3_state +cases=build/eco/src/tests/cases",
+      "+case=dr4_quadrant +cases=build/eco/src/tests/cases",
+      "+case=dr5_offsets +cases=build/eco/src/tests/cases",
+      "+case=dr6_grants +cases=build/eco/src/tests/cases",
+      "+case=dr7_rounding +next=eco_deadband +cases=build/eco/src/tests/cases",
+      "+case=dr8_registers +corereset_ring +cases=build/eco/src/tests/cases",
+      "+case=dr10_carry +cases=build/eco/src/tests/cases",
+      "+case=resets +resettogether +cases=build/eco/src/tests/cases",
+      "+case=ring_traffic +ringresets +cases=build/eco/src/tests/cases",
+      "+case=review2 +cases=build/eco/src/tests/cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/src/model/cpr_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "cpr_lane_group",
+    "cpr_loop"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cpr_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gbaud",
+    "claimed": 22.4
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
