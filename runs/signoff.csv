@@ -3,36 +3,54 @@ cpr_lane_group,bench_cycles,6904
 cpr_lane_group,bench_gbaud,22.409
 cpr_lane_group,bench_stream_end_ns,3539.58
 cpr_lane_group,bench_stream_start_ns,1754.58
-cpr_lane_group,cell_area_um2,7740.49
-cpr_lane_group,core_area_um2,11281.4
-cpr_lane_group,die_area_um2,11841.3
+cpr_lane_group,cell_area_um2,7761.14
+cpr_lane_group,core_area_um2,11287
+cpr_lane_group,die_area_um2,11825.4
 cpr_lane_group,excepted_endpoints,212
 cpr_lane_group,exceptions,10
-cpr_lane_group,hold_slack_ns,0.00642
+cpr_lane_group,hold_slack_ns,0.005518
 cpr_lane_group,max_delays_ns,10.714
 cpr_lane_group,period_ns,0.714
-cpr_lane_group,power_mw,33.3226
-cpr_lane_group,setup_slack_ns,0.001438
+cpr_lane_group,power_mw,33.3563
+cpr_lane_group,setup_slack_ns,0.006299
 cpr_lane_group,synth_cells,58455
 cpr_lane_group,timed_endpoints,25448
-cpr_lane_group,wire_length_um,373221
+cpr_lane_group,wire_length_um,370360
 cpr_loop,bench_cycles,6904
 cpr_loop,bench_gbaud,22.409
 cpr_loop,bench_stream_end_ns,3539.58
 cpr_loop,bench_stream_start_ns,1754.58
-cpr_loop,cell_area_um2,7370.7
-cpr_loop,core_area_um2,15158.5
-cpr_loop,die_area_um2,15559.8
+cpr_loop,cell_area_um2,7331.47
+cpr_loop,core_area_um2,13692.4
+cpr_loop,die_area_um2,15695.1
 cpr_loop,excepted_endpoints,308
 cpr_loop,exceptions,10
-cpr_loop,hold_slack_ns,0.01077
+cpr_loop,hold_slack_ns,0.009466
 cpr_loop,max_delays_ns,10.714
 cpr_loop,period_ns,0.714
-cpr_loop,power_mw,29.028
-cpr_loop,setup_slack_ns,-0.025049
-cpr_loop,synth_cells,52367
+cpr_loop,power_mw,28.6554
+cpr_loop,setup_slack_ns,0.003439
+cpr_loop,synth_cells,52597
 cpr_loop,timed_endpoints,26442
-cpr_loop,wire_length_um,468803
+cpr_loop,wire_length_um,440896
+cpr_loop_eco,bench_cycles,6904
+cpr_loop_eco,bench_gbaud,22.409
+cpr_loop_eco,bench_stream_end_ns,3539.58
+cpr_loop_eco,bench_stream_start_ns,1754.58
+cpr_loop_eco,cell_area_um2,7344.22
+cpr_loop_eco,core_area_um2,13692.4
+cpr_loop_eco,die_area_um2,15695.1
+cpr_loop_eco,eco_cells_changed,123
+cpr_loop_eco,excepted_endpoints,308
+cpr_loop_eco,exceptions,10
+cpr_loop_eco,hold_slack_ns,0.009228
+cpr_loop_eco,max_delays_ns,10.714
+cpr_loop_eco,period_ns,0.714
+cpr_loop_eco,power_mw,28.6588
+cpr_loop_eco,setup_slack_ns,0.003274
+cpr_loop_eco,synth_cells,52417
+cpr_loop_eco,timed_endpoints,26446
+cpr_loop_eco,wire_length_um,441576
 cpr_top,bench_cycles,6904
 cpr_top,bench_gbaud,22.409
 cpr_top,bench_stream_end_ns,3539.58

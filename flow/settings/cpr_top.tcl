@@ -31,11 +31,11 @@ set CONTROL_REGISTERS {u_scheduler.* u_pilot_gen.* u_registers.* u_reset.*}
 #
 # Static drop analysis feeds a partition's whole current into the middle of
 # each of its supply pins, so the straps are set on the partitions' middles:
-# an M7 pair straddles the loop partition's middle (x = 205.2 um, VSS 0.4 um
-# west, VDD 0.4 um east), and the M6 pairs stand within 0.72 um of the lane
-# groups' middles in both rows (y = 165.24 and 39.98 um). With the R08
-# offsets the nearest M7 strap stood 3.9 um from the loop's middle, and its
-# 40 mA through that much M6 gave a 2.49% drop.
+# an M7 pair straddles the loop partition's middle (x = 205.0 um in R09, VSS
+# 0.2 um west, VDD 0.6 um east), and the M6 pairs stand within 0.72 um of
+# the lane groups' middles in both rows (y = 165.24 and 39.98 um). With the
+# R08 offsets the nearest M7 strap stood 3.9 um from the loop's middle, and
+# its 40 mA through that much M6 gave a 2.49% drop.
 set GRID_PIN_LAYER M7
 set GRID_STRAPS {
   M5 0.12  0.072 5.4  1.5
