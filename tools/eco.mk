@@ -41,11 +41,11 @@ $(ECO_SYNTH)/synth.v: $(ECO_RTL) $(ECO_SDC) $(SYNTH_SCRIPT) $(SETTINGS) flow/set
 # Layout
 # ============================================================================
 
-# The base database enters by its content only, so that this target never
-# starts the base flow: a missing database stops the stamp.
+# The base database enters by its content, and is built first from a clean
+# checkout; where it stands, its own stamps keep it as it is.
 ECO_PATCH_INPUTS := $(ECO_BASE)/final.odb eco/rounding.tcl $(SETTINGS) flow/settings/$(ECO_LEVEL).tcl $(ECO_SDC)
 
-$(ECO_FLOW)/eco.hash: FORCE
+$(ECO_FLOW)/eco.hash: $(ECO_BASE)/final.odb FORCE
 	$(call stamp,$@,$(ECO_PATCH_INPUTS),$(LAYOUT_VERSION))
 
 # The patch, then the base flow's own final stage, stream, extraction, views
