@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6. R09 closed R3-1 and R3-6. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -144,16 +144,20 @@ listed below.
        view's tables (state store 2 ``addr_in[0]`` 293.7 ps). The address net runs 297 um from
        one buffer at the west end to both east SRAMs. Sign-off's electrical check holds them to
        320 ps only.
-     - Hold every SRAM input to 227 ps in the loop partition's constraints, so that repair
-       buffers those nets.
-     - a slew check of the macro input pins on the routed database
-     - open
+     - Every net of the loop partition is held to 227 ps (``set_max_transition`` on the design,
+       since the timer takes no pin there). Only the SRAM address nets reached it, and repair
+       buffered them: the worst SRAM input slew at SS is 109 ps (R09).
+     - the SRAM input slews on the routed R09 database (runs/r09_closure.rst)
+     - passes
    * - R3-2
      - minor
      - The scan swap deletes each flop and creates its scan twin outside the top's control
        region, so 6 of the 361 control cells stand in it (R08 top, R07 alike).
-     - Put each scan twin into the old flop's group.
-     - a region membership check in check_floorplan.py
+     - Putting each scan twin into the old flop's group (R09 trial) pulled the scheduler's
+       registers about 80 um from the grant pins: -16 ps at SS after routing and four router
+       faults after the repair. The region must first be moved beside the grant pins; R09 keeps
+       the R08 placement.
+     - check_floorplan.py ``control region`` (fails on R08 and R09, listed in signoff/pending)
      - open
    * - R3-3
      - minor
@@ -180,10 +184,12 @@ listed below.
      - Found by the R08 top whole run, not by the review: the static drop at the top reaches
        2.49% on VDD and 2.23% on VSS at the loop partition, against the top's 1.5% share
        (1.24% in R07). The 43.20 um band has 8 M6 supply pins a rail instead of 12.
-     - Not yet made; the top's straps over the band and the loop partition's M6 pitch are the
-       places to look.
-     - the top's whole run (ir)
-     - open
+     - The analysis feeds a partition's whole current into the middle of each supply pin. The
+       nearest M7 strap stood 3.9 um from the loop partition's middle, and 5 mA a pin over that
+       much M6 gave the drop. The top's M7 pairs now straddle the loop's middle and its M6
+       pairs stand within 0.72 um of the lane groups' middles.
+     - the top's whole run (ir), runs/r09_closure.rst
+     - passes (R09 0.99% VDD, 1.00% VSS, worst at a lane group)
 
 2. Status
 =========

@@ -99,17 +99,18 @@ cpr_loop          south  M5     774    groups 2 and 3
 
 The supply pins of the top are its vertical M7 straps, which run over the whole height of
 the die. The chip connects its own grid to every strap of each net from M8 or above. The
-straps of every level, read from the R08 DEF and from the top's grid settings
+straps of every level, read from the R09 DEF and from the top's grid settings
 (flow/settings/cpr_top.tcl, ``GRID_STRAPS``), are given below.
 
 ================  =====  ==========  ==========  ===========  =====================================
 Level             Layer  Direction   Width (um)  Pitch (um)   Straps and position
 ================  =====  ==========  ==========  ===========  =====================================
-cpr_top (pins)    M7     vertical    0.544       10.8         38 VSS at x = 3.080 + 10.8 k,
-                                                              38 VDD at x = 3.880 + 10.8 k
+cpr_top (pins)    M7     vertical    0.544       10.8         37 VSS at x = 10.400 + 10.8 k,
+                                                              37 VDD at x = 11.200 + 10.8 k
                                                               (centres), y = 1.071 to 204.129
 cpr_top           M6     horizontal  0.288       5.4          over the lane groups, to their M5
-                                                              pins
+                                                              pins, VSS at y = 2.520 + 5.4 k,
+                                                              VDD at y = 2.904 + 5.4 k
 cpr_top           M5     vertical    0.120       5.4          strips and channels
 cpr_lane_group    M5     vertical    0.120       5.4          35 a net, the lane group's pins
 cpr_loop          M6     horizontal  0.288       5.4          8 a net, the loop partition's pins
@@ -126,18 +127,18 @@ The static IR-drop limit of 3% a rail covers the three levels, whose drops add. 
 out as 1.5% to the top and 1.5% to each partition (signoff/LEVEL.limits.toml,
 ``ir_drop_pct``). The sign-off analysis of a level takes its own supply pins as ideal
 sources, so the drop of the chip's grid down to the top's M7 straps is not part of the 3%.
-The analysis counts 2 mW for each SRAM. The shares and the R07 figures are given below.
+The analysis counts 2 mW for each SRAM and feeds each partition's current into the middle of
+each of its supply pins at the top. The shares and the figures of the R09 whole runs are given
+below.
 
 ================  =========  ============  ============
-Level             Limit      VDD, R07      VSS, R07
+Level             Limit      VDD, R09      VSS, R09
 ================  =========  ============  ============
-cpr_top           1.5%       1.24%         1.13%
-cpr_lane_group    1.5%       0.26%         0.28%
-cpr_loop          1.5%       0.48%         0.48%
-sum               3.0%       1.99%         1.89%
+cpr_top           1.5%       0.99%         1.00%
+cpr_lane_group    1.5%       0.28%         0.28%
+cpr_loop          1.5%       0.35%         0.32%
+sum               3.0%       1.62%         1.60%
 ================  =========  ============  ============
-
-The R08 layouts have no IR figures in the run register yet.
 
 4. Clocks and resets
 ====================
@@ -214,7 +215,9 @@ clock. The interface document (section 7) gives what each reset alone does at th
 The top's input and output delays are set against the mean clock arrival of its registers
 (constraints/cpr_top.func.sdc and cpr_top.shift.sdc). Every input is driven by a
 BUFx4_ASAP7_75t_R and every output drives 5 fF, except ``sym_out_`` at 10 fF. The minimum
-delay of every port is 0 ps. The maximum delays are given below.
+delay of every port is 0 ps. The reset pins are the exception to the mean arrival: their
+delays count from the clock edge at the pin, and each pin's wire to its synchronizer is bound
+to one period of its clock less that delay. The maximum delays are given below.
 
 =====================================  ==========  ====================  ==================
 Ports                                  Clock       func                  shift

@@ -675,6 +675,10 @@ Ports                  func                                                shift
 other ports            30% of the period, BUFx4_ASAP7_75t_R driver, 5 fF   30% of 10 ns
 =====================  ==================================================  ==============
 
+The reset pins ``rst_n`` and ``ring_rst_n`` only feed their synchronizers. Their input delay
+counts from the clock edge at the pin, and a maximum delay of one period bounds the wire to
+the synchronizer, with clock latency ignored.
+
 9.3 Partition port budgets
 --------------------------
 

@@ -229,6 +229,46 @@ flow stood when they ran; R08 sign-off rows are the sign-off command's.
      - 0
      - 
      - r08_loop_band.rst
+   * - R09
+     - cpr_lane_group
+     - sign-off, whole run
+     - +6.30
+     - 0
+     - +5.52
+     - 6
+     - 0
+     - 7,761
+     - r09_closure.rst
+   * - R09
+     - cpr_loop
+     - sign-off, whole run
+     - +3.44
+     - 0
+     - +9.47
+     - 9
+     - 0
+     - 7,331
+     - r09_closure.rst
+   * - R09
+     - cpr_top
+     - sign-off, whole run
+     - +27.41
+     - 0
+     - +7.30
+     - 
+     - 1
+     - 
+     - r09_closure.rst
+   * - R09
+     - cpr_loop (ECO revision)
+     - sign-off, whole run
+     - +3.27
+     - 0
+     - +9.23
+     - 
+     - 0
+     - 
+     - r09_closure.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

@@ -111,7 +111,8 @@ signoff: signoff-cpr_top flat-timing skew-check power-check route-check check-fl
 .PHONY: excerpts
 excerpts:
 	mkdir -p runs/reports
-	for level in $(LEVELS_SIGNOFF); do \
+	for level in $(LEVELS_SIGNOFF) $(addsuffix _eco,$(LEVELS_SIGNOFF)); do \
+	  [ -f build/signoff/$$level.log ] || continue; \
 	  { echo "Summary of the sign-off command's whole run of $$level (make signoff), copied by make excerpts."; \
 	    echo; grep -v '^\(real\|user\|sys\)[[:space:]]' build/signoff/$$level.log | grep -v '^$$'; } > runs/reports/$${level}_signoff.txt; \
 	done

@@ -10,60 +10,77 @@ the loop partition with four SRAMs (`cpr_loop`).
 
 ![Routed top: four lane groups around the loop band, control at the west end of the band](doc/images/cpr_top_routed.png)
 
-The picture is the routed top of run R08 (`make picture`, which also draws the lane group and
+The picture is the routed top of run R09 (`make picture`, which also draws the lane group and
 the loop partition in doc/images/).
+
+## Revisions
+
+| Revision | What it is | Loop filter rounding |
+|---|---|---|
+| base | the frozen design, built by `make` from rtl/ | round to nearest, ties away from zero |
+| ECO | the base with eco/rtl.patch, on the base layout by the scripted stage eco/rounding.tcl | selected by LOOP_CTRL bit 2 (`round_zero`, reset 0 = base rounding); 1 rounds toward zero |
+
+Only the loop partition differs: the ECO adds 123 cells beside the loop control register and
+the rounding registers and moves or resizes none. The lane group and the top keep their base
+databases (doc/specification.rst, section 11; doc/integration.rst).
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measured figures. Each figure
-names the run that produced it (runs/runs.rst). R08 is the layout with the SRAMs at the
-loop band's ends (commit 0794952 and later); its sign-off figures come from the sign-off
-command's whole runs, and its flow figures from the routed flow. R07 figures are from the
-previous layout and are kept where R08 has none yet.
+The table compares the specification's targets with the measured figures of run R09 (base
+revision, commit adcff82). Sign-off figures come from the sign-off command's whole runs,
+flow figures from the routed flow, and flat figures from `make flat-timing` on the whole runs'
+layouts (runs/runs.rst, runs/r09_closure.rst).
 
 | Target | Limit | Measured (lane group / loop / top) | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | +6.30 ps / +0.48 ps / +15.63 ps with the partitions' R08 views (sign-off) | R08 |
-| Hold at FF | 0 ps | +5.52 ps / +9.27 ps / +8.91 ps (sign-off, worst over the corners) | R08 |
-| Flat timing across the hierarchy | 0 ps | func SS setup -25.26 ps inside the old loop band, FF hold +8.46 ps; still to be run on R08 | R07 |
-| Skew at the crossings | within the trees' bound | every crossing within its bound at SS and FF, both modes (make skew-check) | R07 layouts |
-| Outline | 12,100 / 15,900 / 89,000 um2 | 11,825 / 15,639 / 84,214 um2 (188.8 x 62.6, 362.0 x 43.2, 410.4 x 205.2 um, 2:1) | R08 |
-| Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R08 |
+| Core clock at SS with OCV, setup | 0.714 ns | +6.30 ps / +3.44 ps / +27.41 ps (sign-off) | R09 |
+| Hold, worst over the corners | 0 ps | +5.52 ps / +9.47 ps / +7.30 ps (sign-off) | R09 |
+| Flat timing across the hierarchy | 0 ps | func SS setup +2.58 ps, FF hold +6.74 ps; shift SS +6113 ps, FF hold +6.74 ps | R09 |
+| Skew at the crossings | within each crossing's bound | every crossing within its bound at SS and FF, both modes; the loop partition's clk insertion stands 39.5 ps from the top's mean against a 25 ps balance limit (listed) | R09 |
+| Outline | 12,100 / 15,900 / 89,000 um2 | 11,825 / 15,695 / 84,214 um2 (188.8 x 62.6, 363.3 x 43.2, 410.4 x 205.2 um, 2:1) | R09 |
+| Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R09 |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
 | Loop latency | 14 cycles | 14 cycles, matched cycle for cycle against the model | bench |
-| SLVT share | 32% a level | 28.0% / 29.6% / 13.5% routed | R08 |
-| Utilization | 68% lane group, 62% loop | 66.9% / 62.4% placed | R08 |
-| Top channels | 12 um at most | 8.64, 10.78 and 8.64 um | R08 |
-| Static IR drop | 3% a rail over the levels, 1.5% a level | loop partition VDD 0.39%, VSS 0.35% (R08); sum over the levels VDD 1.99%, VSS 1.89% (R07) | R08, R07 |
-| SRAM power (DR-9) | 2 mW an SRAM | 0.139 to 0.145 mW, estimates from the typical-only SRAM view | R07 |
-| Power in the sustained workload | no limit set | 33.4 mW a lane group, 28.4 mW loop (R08); 156.6 mW the whole top (R07) (TT) | R08, R07 |
-| Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,367 / 7,736 synthesized | R08 |
+| SLVT share | 32% a level | 28.0% / 29.0% / 13.3% routed | R09 |
+| Utilization | 68% lane group, 62% loop | 66.9% / 62.9% placed | R09 |
+| Top channels | 12 um at most | 8.64, 10.78 and 8.64 um | R09 |
+| Static IR drop | 3% a rail over the levels, 1.5% a level | VDD 0.28% / 0.35% / 0.99%, sum 1.62%; VSS 0.28% / 0.32% / 1.00%, sum 1.60% | R09 |
+| Power in the sustained workload | no limit set | 33.36 mW a lane group, 28.66 mW loop, 184.5 mW the whole top (TT) | R09 |
+| Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,597 / 7,736 (293,722 over all levels) synthesized | R09 |
+| ECO size | 250 cells added, moved or resized | 123 added, 0 moved, 0 resized (loop partition) | R09 ECO |
 | Carrier offset range | specification 6.9 | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) | model-check |
 
 ## Status
 
-The design is **not signed off**. The R08 layout closes the loop partition's setup miss at
-its cause: with the SRAMs at the band's ends, the loop partition's whole run passes setup
-(+0.48 ps at SS) and every other check except record, whose figures moved with the new
-layout, and coverage, which the bench's build could not compile during that run (fixed
-since, commit f8e5444). The lane group's whole run passes every check but coverage, which hit the
-same error. The top's run
-passes slack at every corner but fails the static drop at the loop partition (2.49% on VDD
-against its 1.5% share, R3-6), and it ran beside the lane group's run, so its power counts
-only the lane groups' Liberty figures. The figures still have to be recorded by whole
-runs with `make signoff SIGNOFF_RECORD=--record`, after which the flat timing, skew and IR
-sum over the levels follow on the same layouts. Every known miss is listed with its figure
-in `signoff/pending`, and the open review findings (R3-1, SRAM input slew beyond the SRAM
-view's tables, and R3-2, the top's control registers outside their region) in
-doc/design_review.rst. The run record is runs/r08_loop_band.rst.
+Every level of the base revision passes its sign-off run (SIGNOFF PASS for `cpr_lane_group`,
+`cpr_loop` and `cpr_top`, R09 whole runs with `--record`, runs/reports/), and the loop
+partition of the ECO revision passes its own (SIGNOFF PASS for `cpr_loop_eco`, 123 cells
+added against the 250 allowed). The design is **not yet signed off as a whole**, for these
+reasons:
 
-The rounding change (the ECO revision) exists as RTL, model and bench patches in eco/:
-`make eco-bench` passes every bench run on the patched copy, including the dead-band case
-in which the toward-zero ONU comes to rest. Its layout stage and sign-off are still to be
-made, so only the base revision has databases.
+- The project's own checks pass only with listed misses (signoff/pending): the top's tree
+  balances the loop partition's clock pin like a lane group's, so the loop partition's
+  registers stand 39.5 ps from the top's mean clock arrival where the skew check allows 25
+  (every crossing still meets its bound, and the flat timing passes); the loop partition's
+  ring_clk insertion at FF lies 0.02 ps outside its view; the top's control registers stand
+  outside their region (R3-2); and the flow's router leaves one marker at the loop
+  partition's `scan_in[1]`, an artefact of its abstract, where the sign-off routing and DRC
+  checks of the same top pass.
+- The three whole runs were made with `make signoff`'s commands on a working build, one
+  layout at a time, not as one `make signoff` from a clean checkout.
+- Of the ECO revision, the lane group's run was under way at this commit and the top's run
+  has not been made; the top's configuration (signoff/cpr_top_eco.toml) reads the loop
+  partition's ECO views and both partitions' ECO runs.
+- The algorithm checks at 0.5 and 1.0 GHz carrier offsets stay failing, as listed (known limit,
+  doc/specification.rst section 6.9).
 
-**RTL freeze** is declared at commit f29afc2. The netlist freeze of the base revision follows
-once every level passes.
+The run record is runs/r09_closure.rst, and the review findings with their state are in
+doc/design_review.rst (R3-1 and R3-6 closed by R09, R3-2 open).
+
+**RTL freeze** is declared at commit f29afc2. **Netlist freeze** of the base revision's
+partitions is declared at commit adcff82: the R09 lane group and loop partition, from which the
+ECO revision starts. The top's netlist is not frozen while its clock balance against the loop
+partition is open. Release 1.0 is not declared.
 
 ## Using the repository
 
@@ -76,17 +93,20 @@ the four-state reset simulation and the sign-off command's lock, design, bench, 
 mutant checks for every level, places and routes every level at full size, holds the placement
 to the floorplan and scan targets and the routed slack, rule and SLVT figures to the open list,
 proves each level's routed netlist equal to the RTL, shifts a pattern through every scan chain,
-and runs the sign-off command's early checks on each placed level. Each of the project's own
-checks is first run on a bad input in tests/cases/ and must fail there.
+runs the sign-off command's early checks on each placed level, and runs the ECO revision's
+layout stage on the routed loop partition with its equivalence proof and scan shift. Each of
+the project's own checks is first run on a bad input in tests/cases/ and must fail there.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and its views, runs the
-sign-off command on the lane group, the loop partition and the top in turn (each takes 30 to
-60 minutes and most of the machine), then the flat timing across the hierarchy, the IR drop
-summed over the levels and the SRAM power check. `make handoff` gathers each level's GDS, LEF,
+sign-off command on the lane group, the loop partition and the top in turn (each takes 60 to
+80 minutes and much of the machine), then the ECO revision's loop partition, lane group and
+top, then the flat timing across the hierarchy, the skew check, the IR drop summed over the
+levels and the SRAM power check. `make handoff` gathers each level's GDS, LEF,
 Liberty at SS, TT and FF, routed netlist, parasitics and constraints in build/handoff/.
 `make place` builds through detailed placement, `make route` to GDS and the partitions' views,
 and `make bench` runs the bench alone in Verilator. `make eco-bench` runs the bench of the
-rounding change on a patched copy of the sources.
+rounding change on a patched copy of the sources, and `make eco-layout` writes the ECO
+revision's loop partition into build/eco/flow/cpr_loop/ (`make eco-equiv` proves it).
 
 The project's own checks cover what the sign-off command does not measure: the floorplan and
 scan plan (scripts/check_floorplan.py), the routed slack, rule markers and SLVT share
@@ -108,7 +128,7 @@ names, with their versions and the step each one runs.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level bench, four-state bench, SRAM simulation models |
 | tests/cases/ | generated bench cases, and hand-written bad inputs of the floorplan, route, flat timing, skew, clip window and power checks |
-| eco/ | the rounding change: RTL, model, bench and case patches, applied to a copy by `make eco-src` |
+| eco/ | the rounding change: RTL, model, bench and case patches, applied to a copy by `make eco-src`, and the scripted layout stage |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages and settings |
 | tools/ | tool command lines, synthesis script, versions |
