@@ -100,7 +100,10 @@ die area (um2)              11,825             15,695             84,214
 The loop partition's outline grew to 363.3 x 43.2 um with the buffers of the address nets
 (the floorplan script re-derives it from the cell area). The ECO revision's loop partition
 passed its own whole run (SIGNOFF PASS, setup +3.27 ps, hold +9.23 ps, 123 cells added, none
-moved, resized or removed, frozen 7 of 7).
+moved, resized or removed, frozen 7 of 7), and so did its lane group (SIGNOFF PASS, frozen
+against the base with every item kept and nothing changed). The ECO revision's top has no
+whole run yet; its checks of lock, design, frozen (29 of 29), levels, slack and electrical pass
+on the ECO views (setup +27.41 ps, hold +7.30 ps).
 
 The project's own checks on the same layouts: flat timing passes (func SS setup +2.58 ps, FF
 hold +6.74 ps), the IR sum over the levels is 1.62% on VDD and 1.60% on VSS, every SRAM draws

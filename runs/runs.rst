@@ -269,6 +269,16 @@ flow stood when they ran; R08 sign-off rows are the sign-off command's.
      - 0
      - 
      - r09_closure.rst
+   * - R09
+     - cpr_lane_group (ECO revision)
+     - sign-off, whole run
+     - +6.30
+     - 0
+     - +5.52
+     - 
+     - 0
+     - 
+     - r09_closure.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

@@ -16,6 +16,24 @@ cpr_lane_group,setup_slack_ns,0.006299
 cpr_lane_group,synth_cells,58455
 cpr_lane_group,timed_endpoints,25448
 cpr_lane_group,wire_length_um,370360
+cpr_lane_group_eco,bench_cycles,6904
+cpr_lane_group_eco,bench_gbaud,22.409
+cpr_lane_group_eco,bench_stream_end_ns,3539.58
+cpr_lane_group_eco,bench_stream_start_ns,1754.58
+cpr_lane_group_eco,cell_area_um2,7761.14
+cpr_lane_group_eco,core_area_um2,11287
+cpr_lane_group_eco,die_area_um2,11825.4
+cpr_lane_group_eco,eco_cells_changed,0
+cpr_lane_group_eco,excepted_endpoints,212
+cpr_lane_group_eco,exceptions,10
+cpr_lane_group_eco,hold_slack_ns,0.005518
+cpr_lane_group_eco,max_delays_ns,10.714
+cpr_lane_group_eco,period_ns,0.714
+cpr_lane_group_eco,power_mw,33.3563
+cpr_lane_group_eco,setup_slack_ns,0.006299
+cpr_lane_group_eco,synth_cells,58455
+cpr_lane_group_eco,timed_endpoints,25448
+cpr_lane_group_eco,wire_length_um,370360
 cpr_loop,bench_cycles,6904
 cpr_loop,bench_gbaud,22.409
 cpr_loop,bench_stream_end_ns,3539.58

@@ -54,8 +54,8 @@ layouts (runs/runs.rst, runs/r09_closure.rst).
 
 Every level of the base revision passes its sign-off run (SIGNOFF PASS for `cpr_lane_group`,
 `cpr_loop` and `cpr_top`, R09 whole runs with `--record`, runs/reports/), and the loop
-partition of the ECO revision passes its own (SIGNOFF PASS for `cpr_loop_eco`, 123 cells
-added against the 250 allowed). The design is **not yet signed off as a whole**, for these
+partition and lane group of the ECO revision pass theirs (SIGNOFF PASS for `cpr_loop_eco`,
+with 123 cells added against the 250 allowed, and `cpr_lane_group_eco`). The design is **not yet signed off as a whole**, for these
 reasons:
 
 - The project's own checks pass only with listed misses (signoff/pending): the top's tree
@@ -68,9 +68,11 @@ reasons:
   checks of the same top pass.
 - The three whole runs were made with `make signoff`'s commands on a working build, one
   layout at a time, not as one `make signoff` from a clean checkout.
-- Of the ECO revision, the lane group's run was under way at this commit and the top's run
-  has not been made; the top's configuration (signoff/cpr_top_eco.toml) reads the loop
-  partition's ECO views and both partitions' ECO runs.
+- Of the ECO revision, the loop partition and the lane group pass their whole runs
+  (`cpr_loop_eco`, `cpr_lane_group_eco`, the lane group unchanged against the base), but the
+  top's whole run (signoff/cpr_top_eco.toml, which reads the loop partition's ECO views and
+  both partitions' ECO runs) has not been made. A partial run of it (lock, design, frozen, levels, slack,
+  electrical) passes, with the same slack as the base top (+27.41 ps, hold +7.30 ps).
 - The algorithm checks at 0.5 and 1.0 GHz carrier offsets stay failing, as listed (known limit,
   doc/specification.rst section 6.9).
 
