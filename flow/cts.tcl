@@ -83,6 +83,149 @@ report_clock_skew
 report_corners cts_tree
 
 # ============================================================================
+# Partitions' clock pins against their views
+# ============================================================================
+
+# The tree builder hangs each partition's clock pin on its own leaf buffer
+# and gives every partition the same arrival, whatever the insertion delay
+# inside it. A partition's registers then stand at the pin's arrival plus the
+# insertion of its timing view, and a partition with a longer tree than its
+# neighbours ends late against the top's registers (R09: the loop
+# partition's, 39.5 ps from the top's mean at SS). Here the leaf of each
+# partition's clock pin takes the drive that brings the pin's arrival plus
+# the view's middle insertion, at the pin's slew, nearest to the mean arrival
+# of the top's own registers; or the pin moves onto the leaf's input net. The
+# slow corner decides, with the derates set aside so that early and late
+# meet in the middle, as the skew check measures.
+
+# Middle of a view's min and max clock tree path at a pin for a rising edge
+proc view_insertion {lib pin slew} {
+  set text [read [set file [open $lib]]]
+  close $file
+  set templates [dict create]
+  foreach {- name index} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{\s*variable_1\s*:\s*input_net_transition;\s*index_1\("([^"]*)"\)} $text] {
+    dict set templates $name [split $index ,]
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "partition balance: no pin $pin in $lib"
+  }
+  set end [string first "\n    pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set found {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+    if {![regexp $pattern $body -> template values]} {
+      error "partition balance: no ${kind}_clock_tree_path on $pin in $lib"
+    }
+    if {![dict exists $templates $template]} {
+      error "partition balance: template $template of $lib is not indexed by the input slew"
+    }
+    lappend found [interpolate [dict get $templates $template] [split $values ,] $slew]
+  }
+  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+
+proc interpolate {xs ys x} {
+  set last [expr {[llength $xs] - 1}]
+  set i 1
+  while {$i < $last && $x > [lindex $xs $i]} {
+    incr i
+  }
+  lassign [lrange $xs [expr {$i - 1}] $i] x0 x1
+  lassign [lrange $ys [expr {$i - 1}] $i] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Mean slow-corner arrival at the rising-edge registers of the top's own
+# logic on one clock
+proc top_register_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks $clock] -edge_triggered] {
+    set instance [get_property $pin instance]
+    if {[get_property $instance is_macro] || [get_property $instance is_clock_gate]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "partition balance: no register of the top on $clock"
+  }
+  return [expr {$total / $count}]
+}
+
+# Pin arrival plus view insertion at the slow corner
+proc partition_arrival {pin lib port} {
+  estimate_parasitics -placement
+  set sta_pin [get_pins $pin]
+  set arrival [get_property $sta_pin arrival_max_rise]
+  set slew    [get_property $sta_pin slew_max_rise]
+  return [list [expr {$arrival + [view_insertion $lib $port $slew]}] $arrival $slew]
+}
+
+proc balance_partitions {} {
+  global BLOCKS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SLEW PARTITION_BALANCE_TOLERANCE PARTITION_BALANCE_OFFSET results
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set_timing_derate -early -cell_delay 1.0
+  set_timing_derate -late  -cell_delay 1.0
+  set_timing_derate -early -net_delay  1.0
+  set_timing_derate -late  -net_delay  1.0
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $BLOCKS [[$inst getMaster] getName]] >= 0} {
+      lappend partitions [$inst getName]
+    }
+  }
+  puts [format "%-16s %-9s %-22s %9s %9s %9s %9s" partition clock leaf pin slew registers target]
+  foreach clock {clk ring_clk} {
+    foreach name $partitions {
+      set inst   [$block findInst $name]
+      set cell   [[$inst getMaster] getName]
+      set lib    $results/../$cell/${cell}_ss.lib
+      set net    [[$inst findITerm $clock] getNet]
+      set leaf   [$net getFirstOutput]
+      if {$leaf eq "NULL" || [llength [$net getITerms]] != 2} {
+        error "partition balance: $name/$clock has no leaf buffer of its own"
+      }
+      set buffer [$leaf getInst]
+      set master [[$buffer getMaster] getName]
+      set target [expr {[top_register_mean $clock] - $PARTITION_BALANCE_OFFSET($clock)}]
+      # The leaf as built first, then the tree's other buffers. A size that
+      # gives the pin a slower edge than the tree's limit is left out.
+      set tried {}
+      foreach size [concat $master [lsearch -all -inline -exact -not [lsort -unique [concat $CTS_BUFFERS $CTS_ROOT_BUFFER]] $master]] {
+        $buffer swapMaster [$db findMaster $size]
+        lassign [partition_arrival $name/$clock $lib $clock] arrival pin slew
+        set kept [expr {$slew <= $CTS_MAX_SLEW ? "" : "slew over the limit"}]
+        if {$kept eq ""} {
+          lappend tried [list [expr {abs($arrival - $target)}] $size]
+        }
+        puts [format "%-16s %-9s %-22s %9.2f %9.2f %9.2f %9.2f %s" $name $clock $size $pin $slew $arrival $target $kept]
+      }
+      # The leaf changes only where it stands more than the tolerance off.
+      set offset [lindex $tried 0 0]
+      lassign [lindex [lsort -real -index 0 $tried] 0] best_offset best
+      if {$offset <= $PARTITION_BALANCE_TOLERANCE} {
+        set best $master
+      }
+      $buffer swapMaster [$db findMaster $best]
+      puts [format "partition balance: %s/%s leaf %s %s -> %s, %.2f ps off, %.2f before" \
+        $name $clock [$buffer getName] $master $best [expr {$best eq $master ? $offset : $best_offset}] $offset]
+    }
+  }
+  read_constraints
+  estimate_parasitics -placement
+  detailed_placement
+}
+
+if {[info exists BLOCKS]} {
+  balance_partitions
+  report_clock_latency
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 

@@ -98,14 +98,24 @@ set PLACE_DENSITY 0.60
 # Clock tree
 # ============================================================================
 
-# Trunk wires on M6 and M7 (horizontal, vertical), over the partitions. The
-# partitions' clock pins count with the insertion delay that their views
-# give, so their registers and the top's are balanced.
+# Trunk wires on M6 and M7 (horizontal, vertical), over the partitions.
 set CLOCK_LAYERS         {M6 M7}
 set CTS_MAX_SKEW         25
 set CTS_MAX_SLEW         50
 set CTS_CLUSTER_SIZE     30
 set CTS_CLUSTER_DIAMETER 25
+
+# The tree builder gives every partition's clock pin the same arrival. After
+# it, a partition whose pin arrival plus view insertion stands more than the
+# tolerance (ps, slow corner, placement estimate) from its target gets the
+# leaf drive that brings it nearest (cts.tcl). The target is the top's
+# register mean less an offset: on R09's routed top the clk registers came
+# 28 ps earlier than this estimate and the partitions' pins 13 ps earlier, so
+# the partitions stood 9 to 21 ps (15 on average) later against the top in the
+# flat timing than estimated here (loop partition 22.3 ps estimated, 43.7 ps
+# flat). The ring clock's small tree showed no such offset.
+set PARTITION_BALANCE_TOLERANCE 10
+array set PARTITION_BALANCE_OFFSET {clk 15 ring_clk 0}
 
 # ============================================================================
 # Timing repair
