@@ -66,6 +66,43 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# For each revision (base, eco) and level: the routed database, GDS, LEF,
+# Liberty at SS, TT and FF, routed netlist, parasitics at each corner and the
+# constraints of both modes, under the level's name. The top's LEF and
+# Liberty are its own abstracts for the chip top. The kit has one set of
+# extraction rules, so the three corners' SPEF files hold the same
+# extraction, as sign-off's do. The revision's lane group is the base one
+# (frozen), and its top keeps the base top's database, netlist and wires;
+# its routed layout is the DEF with the revised loop partition, and its
+# timing views are written again over the revised loop partition's views.
+HANDOFF := build/handoff
+
+handoff_names = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef _ss.lib _tt.lib _ff.lib .v \
+                  _ss.spef _tt.spef _ff.spef .func.sdc .shift.sdc $(if $(3),$(3),.odb))
+
+# $(call handoff_rules,REVISION,LEVEL,FOLDER,DATABASE)
+define handoff_rules
+$(HANDOFF)/$(1)/$(2)/$(2).gds:      $(3)/final.gds ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2).v:        $(3)/final.v ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2)_%.spef:   $(3)/final.rcx.spef ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2).lef:      $(3)/$(2).lef ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2)_%.lib:    $(3)/$(2)_%.lib ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2).%.sdc:    constraints/$(2).%.sdc ; @mkdir -p $$(@D) && cp $$< $$@
+$(HANDOFF)/$(1)/$(2)/$(2)$(4):      $(3)/final$(4) ; @mkdir -p $$(@D) && cp $$< $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,base,$(level),$(FLOW)/$(level),.odb)))
+
+.PHONY: handoff handoff-base
+handoff-base: $(foreach level,$(LEVELS),$(call handoff_names,base,$(level)))
+
+handoff: handoff-base handoff-eco
+	cd $(HANDOFF) && find base eco -type f | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
 include tools/tools.mk
 include tools/equiv.mk
 include eco/eco.mk
@@ -222,31 +259,6 @@ route-cpr_loop:       $(FLOW)/cpr_loop/final.def $(FLOW)/cpr_loop/final.gds $(ca
 route-cpr_top:        $(FLOW)/cpr_top/final.def $(FLOW)/cpr_top/final.gds $(call level_figures,cpr_top)
 
 route: route-cpr_lane_group route-cpr_loop route-cpr_top
-
-# ============================================================================
-# Hand-off views
-# ============================================================================
-
-# Each level's GDS, LEF, Liberty at SS, TT and FF, routed netlist, parasitics
-# and constraints of both modes, under the level's name.
-HANDOFF := build/handoff
-
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _ss.lib _tt.lib _ff.lib .v .spef .func.sdc .shift.sdc)
-
-define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds:       $(FLOW)/$(1)/final.gds ; @mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v:         $(FLOW)/$(1)/final.v ; @mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).spef:      $(FLOW)/$(1)/final.spef ; @mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).lef:       $(FLOW)/$(1)/$(1).lef ; @mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1)_%.lib:     $(FLOW)/$(1)/$(1)_%.lib ; @mkdir -p $$(@D) && cp $$< $$@
-$(HANDOFF)/$(1)/$(1).%.sdc:     constraints/$(1).%.sdc ; @mkdir -p $$(@D) && cp $$< $$@
-endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
 
 # The placed levels against the floorplan and scan plan
 check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)

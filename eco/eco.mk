@@ -10,6 +10,9 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
 
 .PHONY: eco-src eco-bench eco-selftest eco-synth eco-layout eco-equiv eco-scan-shift eco-equiv-selftest eco-scan-shift-selftest
 
+ECO_LANE_GROUP := $(ECO_BUILD)/flow/cpr_lane_group
+ECO_TOP        := $(ECO_BUILD)/flow/cpr_top
+
 include tools/eco.mk
 
 # The frozen sources stay as they are, so that make still rebuilds the base
@@ -58,9 +61,6 @@ eco-layout: $(ECO_OUTPUTS)
 # Unchanged levels
 # ============================================================================
 
-ECO_LANE_GROUP := $(ECO_BUILD)/flow/cpr_lane_group
-ECO_TOP        := $(ECO_BUILD)/flow/cpr_top
-
 .PHONY: eco-top
 
 # The lane group and the top keep their base layouts. Each is read and
@@ -95,6 +95,25 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_TOP)/final.sources $(FLOW)/cpr_
 	  -r flow/gds.py 2>&1 | tee $(ECO_TOP)/logs/gds.log
 
 eco-top: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
+
+# ============================================================================
+# Hand-off of the revision
+# ============================================================================
+
+# What the revision takes over unchanged from the base layouts
+$(ECO_TOP)/final.odb:      $(FLOW)/cpr_top/final.odb ; @mkdir -p $(@D) && cp $< $@
+$(ECO_TOP)/final.spef:     $(FLOW)/cpr_top/final.spef ; @mkdir -p $(@D) && cp $< $@
+$(ECO_TOP)/final.rcx.spef: $(FLOW)/cpr_top/final.rcx.spef ; @mkdir -p $(@D) && cp $< $@
+$(ECO_TOP)/final.v:        $(FLOW)/cpr_top/final.v ; @mkdir -p $(@D) && cp $< $@
+$(ECO_TOP)/views.sdc:      $(FLOW)/cpr_top/views.sdc ; @mkdir -p $(@D) && cp $< $@
+$(ECO_LANE_GROUP)/cpr_lane_group_%.lib: $(FLOW)/cpr_lane_group/cpr_lane_group_%.lib ; @mkdir -p $(@D) && cp $< $@
+
+$(eval $(call handoff_rules,eco,cpr_lane_group,$(FLOW)/cpr_lane_group,.odb))
+$(eval $(call handoff_rules,eco,cpr_loop,$(ECO_FLOW),.odb))
+$(eval $(call handoff_rules,eco,cpr_top,$(ECO_TOP),.def))
+
+.PHONY: handoff-eco
+handoff-eco: $(call handoff_names,eco,cpr_lane_group) $(call handoff_names,eco,cpr_loop) $(call handoff_names,eco,cpr_top,.def)
 
 # ============================================================================
 # Sign-off of the revision

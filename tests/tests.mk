@@ -77,7 +77,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS_SIGNOFF))
 
-$(addprefix signoff-,$(LEVELS_SIGNOFF)): signoff-%: route handoff
+$(addprefix signoff-,$(LEVELS_SIGNOFF)): signoff-%: route handoff-base
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$*.log 2>&1 || { cat build/signoff/$*.log; exit 1; }
 	cat build/signoff/$*.log
@@ -103,7 +103,7 @@ power-check-selftest:
 	done < $(BAD_POWER)/expected.txt
 	echo "check_power failed the bad runs on every listed line"
 
-signoff: signoff-cpr_top flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv
+signoff: signoff-cpr_top flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv handoff
 	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log build/signoff/$(level)_eco.log)
 
 # The summaries of the whole runs and the flat timing table, as committed in
