@@ -198,3 +198,26 @@ eco-scan-shift-selftest: $(ECO_SCAN)/$(ECO_LEVEL).v $(ECO_FLOW)/eco.odb tests/sc
 	[ $$(grep -c '^SCAN PASS chain ' $$log) -eq $$((width - 1)) ] || \
 	  { echo "eco-scan-shift-selftest: a chain other than $$chain failed"; exit 1; }; \
 	echo "eco-scan-shift-selftest: chain $$chain failed on the base length, every other chain passed"
+
+# ============================================================================
+# The revision's top views
+# ============================================================================
+
+# The top's own timing views over the revised loop partition's views, one
+# session a corner, from the base top's database and wires; the lane group's
+# views are the base ones. ECO_TOP, ECO_LANE_GROUP: eco/eco.mk.
+ECO_TOP_VIEW_INPUTS := $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef $(ECO_TOP)/views.sdc flow/abstract.tcl \
+                       $(foreach corner,$(CORNERS),$(ECO_FLOW)/$(ECO_LEVEL)_$(corner).lib $(ECO_LANE_GROUP)/cpr_lane_group_$(corner).lib)
+
+# $(call eco_top_view,CORNER)
+define eco_top_view
+$(ECO_TOP)/cpr_top_$(1).lib: export VIEW_CORNER := $(1)
+$(ECO_TOP)/cpr_top_$(1).lib: $(ECO_TOP_VIEW_INPUTS)
+	@mkdir -p $(ECO_TOP)/logs
+	DESIGN_NAME=cpr_top RESULTS_DIR=$(ECO_TOP) NUM_CORES=$(ECO_THREADS) SDC_FILE=$(ECO_TOP)/views.sdc STAGE_IN=$(ECO_TOP)/final.odb \
+	  $(ECO_LOCK) laypnr -threads $(ECO_THREADS) -no_init -exit flow/abstract.tcl 2>&1 | tee $(ECO_TOP)/logs/view_$(1).log
+endef
+$(foreach corner,$(CORNERS),$(eval $(call eco_top_view,$(corner))))
+
+# The slow corner's session also writes the top's LEF.
+$(ECO_TOP)/cpr_top.lef: $(ECO_TOP)/cpr_top_ss.lib ;
