@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6. R09 closed R3-1 and R3-6. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7. R09 closed R3-1 and R3-6, R10 closed R3-7. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -155,8 +155,9 @@ listed below.
        region, so 6 of the 361 control cells stand in it (R08 top, R07 alike).
      - Putting each scan twin into the old flop's group (R09 trial) pulled the scheduler's
        registers about 80 um from the grant pins: -16 ps at SS after routing and four router
-       faults after the repair. The region must first be moved beside the grant pins; R09 keeps
-       the R08 placement.
+       faults after the repair. Extending the region up the ingress strip to grant pins at the
+       north-west corner (R10 trial, runs/r10_balance.rst) overflowed global routing at the
+       mouth of the channel by u_lane_group_0 (176%). R10 keeps the R08 placement.
      - check_floorplan.py ``control region`` (fails on R08 and R09, listed in signoff/pending)
      - open
    * - R3-3
@@ -190,6 +191,16 @@ listed below.
        pairs stand within 0.72 um of the lane groups' middles.
      - the top's whole run (ir), runs/r09_closure.rst
      - passes (R09 0.99% VDD, 1.00% VSS, worst at a lane group)
+   * - R3-7
+     - minor
+     - Found by the project's skew check on R09, not by the review: the top's tree gives every
+       partition's clock pin the same arrival, so the loop partition, whose own tree is about
+       20 ps longer than a lane group's, stood 43.7 ps after the top's registers at SS (25 ps
+       balance limit).
+     - After the tree, each partition's clock leaf takes the size that brings its pin arrival
+       plus its view's insertion nearest the top's register mean (flow/cts.tcl).
+     - skew-check on the R10 top, runs/r10_balance.rst
+     - passes (R10: loop partition +16.8 ps, lane groups +4.7 to +17.6 ps at SS)
 
 2. Status
 =========

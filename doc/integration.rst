@@ -18,10 +18,10 @@ resets and scan come in on the north edge. The ports and their behaviour are giv
 interface document (doc/interface.rst). The block exists in two revisions, the base and the
 rounding change (section 6).
 
-The layout figures below are read from the routed layouts of run R08
-(build/flow/LEVEL/final.def and LEVEL.lef, with LEVEL one of the three level names). Sign-off
-figures are from run R07 (runs/r07_signoff.rst), the last one with whole sign-off runs of
-every level, and each row says which run it comes from.
+The layout figures below are read from the routed layouts of run R10: the lane group and
+the loop partition of R09, unchanged, and the top of R10 (build/flow/LEVEL/final.def and
+LEVEL.lef, with LEVEL one of the three level names; runs/r09_closure.rst,
+runs/r10_balance.rst). Each row that gives a sign-off figure names its run.
 
 2. Outline and pins
 ===================
@@ -30,7 +30,7 @@ every level, and each row says which run it comes from.
 -----------
 
 The outlines of the three levels and the places of the partitions in the top are given
-below (R08, DEF ``DIEAREA`` and the top's ``COMPONENTS``). Positions are the lower-left
+below (R10, DEF ``DIEAREA`` and the top's ``COMPONENTS``). Positions are the lower-left
 corners of the placed instances in top coordinates.
 
 ================  ===================  ==========  ====================  ===========
@@ -41,20 +41,19 @@ u_lane_group_0    188.784 x 62.640     11,825      (12.096, 133.920)     R0
 u_lane_group_1    188.784 x 62.640     11,825      (209.520, 133.920)    R0
 u_lane_group_2    188.784 x 62.640     11,825      (12.096, 8.664)       MX
 u_lane_group_3    188.784 x 62.640     11,825      (209.520, 8.664)      MX
-u_loop            362.016 x 43.200     15,639      (24.192, 82.080)      R0
+u_loop            363.312 x 43.200     15,695      (23.328, 82.080)      R0
 ================  ===================  ==========  ====================  ===========
 
 The ingress and egress strips are 12.096 um wide, the north and south margins 8.64 and
 8.664 um. The channel between the two columns of lane groups and the one between the loop
 partition and the north row are 8.64 um wide, and the one between the loop partition and the
 south row is 10.776 um wide. The top uses M1 to M7, so M8 and above are free for the chip's
-routes over the block. Note that the top's abstract of the R07 layout measured 436.32 x
-218.16 um, and its R08 abstract is still to be made (section 9).
+routes over the block. The top's abstract (cpr_top.lef, section 9) has the same outline.
 
 2.2 Pins
 --------
 
-The pins were counted from each level's R08 DEF. Every pin shape was moved to its placed
+The pins were counted from each level's R10 DEF (the same counts and places as R08). Every pin shape was moved to its placed
 location, assigned to the die edge that it touches and counted by its layer. The supply pins
 are counted apart (section 3). The LEF of each partition lists the same number of pins as
 its DEF (699 and 1,607). The pins of the top are listed below.
@@ -128,8 +127,8 @@ out as 1.5% to the top and 1.5% to each partition (signoff/LEVEL.limits.toml,
 ``ir_drop_pct``). The sign-off analysis of a level takes its own supply pins as ideal
 sources, so the drop of the chip's grid down to the top's M7 straps is not part of the 3%.
 The analysis counts 2 mW for each SRAM and feeds each partition's current into the middle of
-each of its supply pins at the top. The shares and the figures of the R09 whole runs are given
-below.
+each of its supply pins at the top. The shares and the figures of the whole runs (R09 for the
+partitions, R10 for the top, whose figures did not change from R09) are given below.
 
 ================  =========  ============  ============
 Level             Limit      VDD, R09      VSS, R09
@@ -169,21 +168,25 @@ its periods (section 4.3).
 -------------------
 
 The insertion delay from the top's clock pins to its registers, rising edge at 0 ps input
-transition, is given below. It is read from the top's Liberty views of the R07 layout
+transition, is given below. It is read from the top's Liberty views of the R10 layout
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of cpr_top_ss.lib, cpr_top_tt.lib and
-cpr_top_ff.lib). The views of the R08 layout will give other figures.
+cpr_top_ff.lib, written by ``make handoff``). The rounding change's top views give the same
+figures to 0.1 ps.
 
 ==========  ===================  ===================  ===================
 Clock       SS (ps)              TT (ps)              FF (ps)
 ==========  ===================  ===================  ===================
-clk         311.3 to 365.8       233.2 to 274.2       187.7 to 222.3
-ring_clk    237.8 to 261.4       182.2 to 197.7       148.8 to 165.1
+clk         264.6 to 313.5       200.3 to 240.1       162.6 to 199.0
+ring_clk    201.2 to 216.5       154.8 to 167.4       127.0 to 139.8
 ==========  ===================  ===================  ===================
 
-The top balances the partitions' insertion delays against its own registers. On the R07
-layouts the partitions' mean clock arrival lies within 21 ps of the top's registers at SS
-and FF (flat timing session, runs/r08_loop_band.rst, section 6). The same figure for the R08
-layouts is still to be measured.
+The top balances the partitions' insertion delays against its own registers: after the
+tree is built, each partition's clock leaf is sized so that the pin's arrival plus the
+partition's own insertion meets the top's register mean. In the flat timing of the R10
+layouts (``make skew-check``) the partitions' mean clock arrival at SS lies 4.7 to 17.6 ps
+after the top's registers (loop partition 16.8 ps) against a 25 ps balance limit, and every
+crossing between the levels meets its skew bound at SS and FF in both modes
+(runs/r10_balance.rst, runs/reports/flat_skew.txt).
 
 4.3 Resets
 ----------
@@ -262,7 +265,11 @@ LOOP_CTRL after a ring reset    kept                                  kept, bit 
 Sources                         rtl/, model/, tb/, tests/cases/       the base with eco/rtl.patch,
                                                                       model.patch, tb.patch and
                                                                       cases.patch (``make eco-src``)
-Layout                          R08 routed database                   none
+Layout                          R10 routed databases                  the base with the scripted ECO stage
+                                                                      eco/rounding.tcl on the loop
+                                                                      partition: 123 cells added, none
+                                                                      moved or resized; the lane group
+                                                                      and the top's own layout unchanged
 ==============================  ====================================  =====================================
 
 With bit 2 at 0 the rounding change behaves as the base revision cycle for cycle. Only the
@@ -280,12 +287,17 @@ next load, so a burst in flight always keeps the rounding of its own load.
 6.3 Status of the rounding change
 ---------------------------------
 
-The rounding change exists as the four patches of eco/ and as the bench of the patched RTL
-(``make eco-bench``, signoff/cpr_loop_eco_bench.toml), which runs every case, the dead-band
-case eco_deadband included, through the sign-off command's bench with the loop partition's
-limits. ``make eco-selftest`` shows that the dead-band case fails with the base rounding. The
-change has not been made on the layout. No netlist, routed database, equivalence proof or
-sign-off run of the rounding change exists, and its layout is still to be signed off.
+The rounding change exists as the four patches of eco/, as the bench of the patched RTL
+(``make eco-bench``), and on the layout (``make eco-layout``): the scripted stage
+eco/rounding.tcl adds 123 cells to the routed loop partition of the base revision beside the
+loop control register and the rounding registers, joins the new flops to existing clock
+leaves and to an existing scan chain, and routes them incrementally. ``make eco-equiv``
+proves the routed netlist equal to the patched RTL, and ``make eco-scan-shift`` shifts a
+pattern through every chain of the revised partition. The sign-off figures of both revisions
+are in the README (targets and results), and the whole runs in runs/r09_closure.rst and
+runs/r10_balance.rst. The revision's clock pins, pins, pin order, outline, clock tree and the
+placement of every base cell are those of the base (``[frozen]`` in
+signoff/cpr_loop_eco.toml), so the chip's floorplan and grid take either revision unchanged.
 
 7. Known limits
 ===============
@@ -310,50 +322,52 @@ figure is an estimate.
 8. Open items
 =============
 
-The design is not signed off. The items of signoff/pending and the open findings of the
-design review (doc/design_review.rst) are listed below.
+The design is not signed off as a whole while the items below are open. They are the rows of
+signoff/pending and the open findings of the design review (doc/design_review.rst).
 
 ==========================================  ==================================================
 Item                                        Figure and state
 ==========================================  ==================================================
-algorithm_dr_5_symbol_errors_at_0_5_ghz     SER 0.019 in the second half of the burst
+algorithm_dr_5_symbol_errors_at_0_5_ghz     SER 0.019 in the second half of the burst (known
+                                            limit, section 7)
 algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the burst
-flat_func_ss_setup                          -25.26 ps at SS in the flat timing of the R07
-                                            layouts (84 ends inside the loop partition).
-                                            The flat timing of the R08 layouts is still to be
-                                            run
-cpr_top:levels:cpr_lane_group               the top's whole run of R08 may read an unfinished
-                                            lane group report, as the second top run of R07 did
-cpr_top:record:power_mw                     156.63 mW recorded by R07, still to be renewed by a
-                                            whole run with the R08 layouts
-DR-7                                        rounding change open: its cycle-7 timing, cell
-                                            count and equivalence with bit 2 at 0
-R3-1                                        18 of 268 SRAM input pins over the 227 ps slew of
-                                            the SRAM view's tables at SS (up to 293.7 ps, R08)
-R3-2                                        6 of the 361 top control cells outside their
-                                            region after the scan swap (R08)
+floorplan:cpr_top:control_region, R3-2      6 of the 361 top control registers stand in their
+                                            region after the scan swap; two attempts to keep
+                                            them there failed (runs/r10_balance.rst)
+route_cpr_top_drc                           one flow router marker at the loop partition's
+                                            ``scan_in[1]`` (an artefact of its abstract); the
+                                            sign-off command's routing and DRC checks pass
+skew_func_ff_view_u_loop_ring_clk,          the loop partition's ring_clk insertion at FF,
+skew_shift_ff_view_u_loop_ring_clk          46.45 ps, lies 0.02 ps past its view's range
 ==========================================  ==================================================
-
-The skew and insertion delay table of the R08 layouts and a top sign-off run made after the
-partitions' runs are also still to be made.
 
 9. Hand-off files
 =================
 
-``make handoff`` gathers the files of each level into build/handoff/LEVEL/ and ends with a
-SHA256SUMS file over all of them. The files of each level are listed below.
+``make handoff`` gathers the files of each revision and level into
+build/handoff/REVISION/LEVEL/ (REVISION ``base`` or ``eco``) and ends with a SHA256SUMS file
+over all of them. The files of each level are listed below. None of them is committed.
 
 ================================  ==================================================
 File                              Source
 ================================  ==================================================
-LEVEL.gds                         build/flow/LEVEL/final.gds
-LEVEL.lef                         build/flow/LEVEL/LEVEL.lef (abstract)
-LEVEL_ss.lib, _tt.lib, _ff.lib    build/flow/LEVEL/LEVEL_CORNER.lib (timing views)
-LEVEL.v                           build/flow/LEVEL/final.v (routed netlist)
-LEVEL.spef                        build/flow/LEVEL/final.spef (parasitics)
+LEVEL.odb                         routed database (build/flow/LEVEL/final.odb; the
+                                  revision's loop partition from build/eco/flow/)
+LEVEL.def                         the revision's top only: its routed layout with the
+                                  revised loop partition, in place of a database
+LEVEL.gds                         GDS with the partitions' and cells' layouts merged
+LEVEL.lef                         abstract
+LEVEL_ss.lib, _tt.lib, _ff.lib    timing views, one session a corner
+LEVEL.v                           routed netlist
+LEVEL_ss.spef, _tt.spef,          parasitics of the final DEF; the kit has one set of
+LEVEL_ff.spef                     extraction rules, so the three hold the same
+                                  extraction, as the sign-off command's do
 LEVEL.func.sdc, LEVEL.shift.sdc   constraints/
 ================================  ==================================================
 
-The files are gathered from the base revision only. The top's abstract and timing views are
-made from its routed database. Those of the R08 layout are still to be made, which is why
-section 4.2 gives the figures of the R07 views.
+The top's LEF and Liberty are its own abstracts for the chip top; the partitions' are
+included because the top's views and GDS are built on them. The revision's lane group files
+are the base ones. Its top keeps the base top's netlist, wires and parasitics; its GDS takes
+in the revised loop partition, and its timing views are written again over the revised
+loop partition's views. The timing views are written from constraints without the ports'
+driving cells, so each arc counts only the level's own delay.

@@ -12,7 +12,9 @@ router DRC counts are blank until the run reaches global and detailed routing. H
 routed runs is the FF figure. R06 slacks are the flow's own timer's; R07 slacks are the
 sign-off command's, and the top's rests on the partitions' timing views. R08 flow rows are
 the flow's own timer with both corners in one session and the router's extraction, as the
-flow stood when they ran; R08 sign-off rows are the sign-off command's.
+flow stood when they ran; R08 sign-off rows are the sign-off command's. From R09 on, flow
+rows time one corner a session on the extraction of the final DEF, and the top's DRC column
+counts the flow router's markers (the sign-off routing check of the same tops passes).
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +281,46 @@ flow stood when they ran; R08 sign-off rows are the sign-off command's.
      - 0
      - 
      - r09_closure.rst
+   * - R10
+     - cpr_top
+     - routed (flow), top tree balanced against the partitions
+     - +25.99
+     - 0
+     - +9.44
+     - 0
+     - 1
+     - 
+     - r10_balance.rst
+   * - R10
+     - cpr_top, control region trial
+     - global route (stopped, GRT-0232)
+     - 
+     - 
+     - 
+     - 176%
+     - 
+     - 
+     - r10_balance.rst
+   * - R10
+     - cpr_top
+     - sign-off, whole run
+     - +25.99
+     - 0
+     - +9.44
+     - 
+     - 1
+     - 
+     - r10_balance.rst
+   * - R10
+     - cpr_top (ECO revision)
+     - sign-off, whole run
+     - +25.99
+     - 0
+     - +9.44
+     - 
+     - 1
+     - 
+     - r10_balance.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.
