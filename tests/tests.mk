@@ -113,7 +113,7 @@ excerpts:
 	mkdir -p runs/reports
 	for level in $(LEVELS_SIGNOFF) $(addsuffix _eco,$(LEVELS_SIGNOFF)); do \
 	  [ -f build/signoff/$$level.log ] || continue; \
-	  { echo "Summary of the sign-off command's whole run of $$level (make signoff), copied by make excerpts."; \
+	  { echo "Summary of the sign-off command's whole run of $$level (signoff run signoff/$$level.toml, as make signoff runs it), copied by make excerpts."; \
 	    echo; grep -v '^\(real\|user\|sys\)[[:space:]]' build/signoff/$$level.log | grep -v '^$$'; } > runs/reports/$${level}_signoff.txt; \
 	done
 	{ echo "Flat timing across the hierarchy (make flat-timing), copied by make excerpts."; \
