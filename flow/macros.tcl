@@ -107,12 +107,6 @@ switch $design {
     odb::dbBox_create $region \
       [expr {round($CORE_MARGIN * $dbu)}] [expr {round($loop_y * $dbu)}] \
       [expr {round(($loop_x - $MACRO_HALO_X) * $dbu)}] [expr {round(($loop_y + $loop_height) * $dbu)}]
-    # The grant queue's input stage meets the grant pins' late arrival with
-    # only a compare, so the region also takes the top of the ingress strip
-    # below the grant pins at the north-west corner.
-    odb::dbBox_create $region \
-      [expr {round($CORE_MARGIN * $dbu)}] [expr {round(($die_height - $GRANT_BOX_HEIGHT - $CORE_MARGIN) * $dbu)}] \
-      [expr {round(($west_x - $MACRO_HALO_X) * $dbu)}] [expr {round(($die_height - $CORE_MARGIN) * $dbu)}]
     set group [odb::dbGroup_create $region control]
     set members 0
     foreach inst [$block getInsts] {
