@@ -157,8 +157,11 @@ listed below.
        registers about 80 um from the grant pins: -16 ps at SS after routing and four router
        faults after the repair. Extending the region up the ingress strip to grant pins at the
        north-west corner (R10 trial, runs/r10_balance.rst) overflowed global routing at the
-       mouth of the channel by u_lane_group_0 (176%). R10 keeps the R08 placement.
-     - check_floorplan.py ``control region`` (fails on R08 and R09, listed in signoff/pending)
+       mouth of the channel by u_lane_group_0 (176%). A 24 um box under the grant pins
+       instead (R11, runs/r11_control_region.rst) put all 361 cells in the region and met
+       timing, but the top's IR drop reached 1.74% against 1.5% where the clock leaves of the
+       middle-row box gather; taken back. R10 keeps the R08 placement.
+     - check_floorplan.py ``control region`` (fails on R08 to R10, listed in signoff/pending; passed on R11)
      - open
    * - R3-3
      - minor

@@ -126,7 +126,8 @@ The project's own checks on the base layouts: ``make flat-timing skew-check powe
 5. Open and unchecked
 =====================
 
-The control region (R3-2) is open after two attempts. The top keeps the router marker at the
+The control region (R3-2) is open after two attempts here and a third in R11
+(runs/r11_control_region.rst). The top keeps the router marker at the
 loop partition's ``scan_in[1]`` (``route_cpr_top_drc``). No ``make signoff`` from a clean
 checkout was run: it takes about six hours for both revisions; the whole runs above used its
 commands on the working build, one top at a time.

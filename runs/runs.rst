@@ -321,6 +321,16 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - 1
      - 
      - r10_balance.rst
+   * - R11
+     - cpr_top, control region kept whole
+     - routed (flow); sign-off failed its IR check (taken back)
+     - +14.80
+     - 0
+     - +6.11
+     - 
+     - 1
+     - 
+     - r11_control_region.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

@@ -77,8 +77,8 @@ SRAM power, the floorplan and routed-level checks, equivalence and scan shift. T
 
 - Six rows stay on the open list (signoff/pending), each with its figure and cause: the
   algorithm checks at 0.5 and 1.0 GHz carrier offsets (known limit, doc/specification.rst
-  section 6.9); the top's control registers outside their region after the scan swap (R3-2,
-  two attempts failed, runs/r10_balance.rst); one flow router marker at the loop partition's
+  section 6.9); the top's control registers outside their region after the scan swap (R3-2;
+  three attempts failed, the last on the top's IR drop, runs/r11_control_region.rst); one flow router marker at the loop partition's
   `scan_in[1]`, an artefact of its abstract, where the sign-off routing and DRC checks of the
   same top pass; and the loop partition's ring_clk insertion at FF, 0.02 ps past its view's
   range in both modes (cause not found; two candidates ruled out).
@@ -86,7 +86,7 @@ SRAM power, the floorplan and routed-level checks, equivalence and scan shift. T
   on a working build, one level at a time (the two tops side by side), and take about six
   hours for both revisions.
 
-The run records are runs/r09_closure.rst and runs/r10_balance.rst, and the review findings
+The run records are runs/r09_closure.rst, runs/r10_balance.rst and runs/r11_control_region.rst, and the review findings
 with their state are in doc/design_review.rst (R3-2 open).
 
 **RTL freeze** is declared at commit f29afc2. **Netlist freeze** of the base revision is
