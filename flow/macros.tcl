@@ -104,9 +104,19 @@ switch $design {
     # burst_ and desc_ pins; their logic follows them.
     set region [odb::dbRegion_create $block control]
     $region setRegionType INCLUSIVE
+    # The middle-row box keeps CONTROL_BOX_MARGIN off the channels above and
+    # below, where the supply is weakest: R11, with the box the band's full
+    # height, gathered the control logic's clock leaves at its north-east
+    # corner and dropped 12.2 mV there.
     odb::dbBox_create $region \
-      [expr {round($CORE_MARGIN * $dbu)}] [expr {round($loop_y * $dbu)}] \
-      [expr {round(($loop_x - $MACRO_HALO_X) * $dbu)}] [expr {round(($loop_y + $loop_height) * $dbu)}]
+      [expr {round($CORE_MARGIN * $dbu)}] [expr {round(($loop_y + $CONTROL_BOX_MARGIN) * $dbu)}] \
+      [expr {round(($loop_x - $MACRO_HALO_X) * $dbu)}] [expr {round(($loop_y + $loop_height - $CONTROL_BOX_MARGIN) * $dbu)}]
+    # The grant queue's input stage meets the grant pins' late arrival with
+    # only a compare, so the region also takes the top of the ingress strip
+    # below the grant pins at the north-west corner.
+    odb::dbBox_create $region \
+      [expr {round($CORE_MARGIN * $dbu)}] [expr {round(($die_height - $GRANT_BOX_HEIGHT - $CORE_MARGIN) * $dbu)}] \
+      [expr {round(($west_x - $MACRO_HALO_X) * $dbu)}] [expr {round(($die_height - $CORE_MARGIN) * $dbu)}]
     set group [odb::dbGroup_create $region control]
     set members 0
     foreach inst [$block getInsts] {

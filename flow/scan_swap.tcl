@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster [dict get $SCAN_FLOP_MAP $flop]_ASAP7_75t_$flavour]
 
   set instance_name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -33,6 +34,10 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $scan_enable
+  # The twin stays in the flop's group, so a region keeps its registers.
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   incr swapped
 }
 global_connect

@@ -18,8 +18,13 @@ set MAX_ROUTING_LAYER M7
 set MACRO_HALO_X 1.0
 set MACRO_HALO_Y 1.0
 
-# Registers kept at the west end of the middle row
+# Registers kept in the control region: the west end of the middle row, and
+# the top of the ingress strip below the grant pins (GRANT_BOX_HEIGHT um
+# tall), where the grant queue's input stage meets the grants' late arrival.
+# The middle-row box stands CONTROL_BOX_MARGIN um off the channels (R12).
 set CONTROL_REGISTERS {u_scheduler.* u_pilot_gen.* u_registers.* u_reset.*}
+set GRANT_BOX_HEIGHT  24
+set CONTROL_BOX_MARGIN 6
 
 # ============================================================================
 # Power grid
@@ -60,14 +65,14 @@ set PIN_LAYER_END  M5
 set PIN_PITCH_END  0.096
 
 # Symbols enter west and leave east, lane 0 at the north end. Grants, ring,
-# clocks, resets and scan come in north, the grants at the west end above the
+# clocks, resets and scan come in north, the grants at the north-west corner above the
 # control logic; each partition's scan pins sit over
 # its column, the top's own chains west of the middle. Patterns with
 # brackets are braced twice, so the list keeps their backslashes.
 set PIN_SIDES {
   west  from_north {^sym_in_}
   east  from_north {^sym_out_}
-  north 0.05       {^grant_}
+  north 0.01       {^grant_}
   north 0.5        {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^scan_en$}
   north 0.6        {^ring_in_ ^ring_out_}
   north 0.25       {{^scan_(in|out)\[([0-7]|1[6-9]|2[0-3])\]$}}
