@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7. R09 closed R3-1 and R3-6, R10 closed R3-7. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7. R09 closed R3-1 and R3-6, R10 closed R3-7 and R12 closed R3-2. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -79,7 +79,10 @@ listed below.
        about 120 ps on a cycle-7 path.
      - Sign-selected pair registered at load in the base. The ECO changes only the pair.
      - dr7_rounding, ECO cycle-7 timing, cell count and equivalence with bit 2 at 0 (runs/)
-     - base mode passes; ECO mode open
+     - base mode passes; ECO mode passes: cpr_loop_eco whole run (SS setup +3.27 ps, 123
+       cells added, its bench of every case against the reference model, which rounds as
+       the base with bit 2 at 0) and ``make eco-equiv`` (routed netlist equal to the patched
+       RTL)
    * - DR-8
      - serious
      - Ring and core copies of a register disagreed after one reset alone.
@@ -160,9 +163,10 @@ listed below.
        mouth of the channel by u_lane_group_0 (176%). A 24 um box under the grant pins
        instead (R11, runs/r11_control_region.rst) put all 361 cells in the region and met
        timing, but the top's IR drop reached 1.74% against 1.5% where the clock leaves of the
-       middle-row box gather; taken back. R10 keeps the R08 placement.
-     - check_floorplan.py ``control region`` (fails on R08 to R10, listed in signoff/pending; passed on R11)
-     - open
+       middle-row box gather; taken back. R12 (runs/r12_control_region.rst) keeps that
+       box 6 um off the channels: 361 of 361 in the region, IR 0.99%, timing met.
+     - check_floorplan.py ``control region`` (failed on R08 to R10; 361 of 361 on R11 and R12), and the top's whole run of R12 (ir)
+     - passes
    * - R3-3
      - minor
      - The 10% SRAM derate covers the SRAMs' delays, not their 50 ps setup and hold checks.

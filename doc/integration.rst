@@ -18,10 +18,10 @@ resets and scan come in on the north edge. The ports and their behaviour are giv
 interface document (doc/interface.rst). The block exists in two revisions, the base and the
 rounding change (section 6).
 
-The layout figures below are read from the routed layouts of run R10: the lane group and
-the loop partition of R09, unchanged, and the top of R10 (build/flow/LEVEL/final.def and
+The layout figures below are read from the routed layouts of run R12: the lane group and
+the loop partition of R09, unchanged, and the top of R12 (build/flow/LEVEL/final.def and
 LEVEL.lef, with LEVEL one of the three level names; runs/r09_closure.rst,
-runs/r10_balance.rst). Each row that gives a sign-off figure names its run.
+runs/r10_balance.rst, runs/r12_control_region.rst). Each row that gives a sign-off figure names its run.
 
 2. Outline and pins
 ===================
@@ -30,7 +30,7 @@ runs/r10_balance.rst). Each row that gives a sign-off figure names its run.
 -----------
 
 The outlines of the three levels and the places of the partitions in the top are given
-below (R10, DEF ``DIEAREA`` and the top's ``COMPONENTS``). Positions are the lower-left
+below (R12, DEF ``DIEAREA`` and the top's ``COMPONENTS``). Positions are the lower-left
 corners of the placed instances in top coordinates.
 
 ================  ===================  ==========  ====================  ===========
@@ -53,7 +53,8 @@ routes over the block. The top's abstract (cpr_top.lef, section 9) has the same 
 2.2 Pins
 --------
 
-The pins were counted from each level's R10 DEF (the same counts and places as R08). Every pin shape was moved to its placed
+The pins were counted from each level's R12 DEF (the same counts and places as R08, but for
+the ``grant_`` pins, which R12 moved to the north-west corner). Every pin shape was moved to its placed
 location, assigned to the die edge that it touches and counted by its layer. The supply pins
 are counted apart (section 3). The LEF of each partition lists the same number of pins as
 its DEF (699 and 1,607). The pins of the top are listed below.
@@ -64,7 +65,7 @@ Edge   Layer  Pins   Content
 west   M4     513    ``sym_in_data`` (lane 0 at the north end), ``sym_in_valid``
 east   M4     555    ``sym_out_data`` and its valid, first, last, ONU, mask and pilot
                      flags
-north  M5     141    ``grant_`` (x = 18.6 to 22.2 um), clocks, resets and ``scan_en``
+north  M5     141    ``grant_`` (x = 2.3 to 5.9 um), clocks, resets and ``scan_en``
                      (x = 205.0 to 205.4 um), ``ring_`` (x = 245.2 to 247.3 um), 84
                      scan pins in four groups
 south         0
@@ -128,7 +129,7 @@ out as 1.5% to the top and 1.5% to each partition (signoff/LEVEL.limits.toml,
 sources, so the drop of the chip's grid down to the top's M7 straps is not part of the 3%.
 The analysis counts 2 mW for each SRAM and feeds each partition's current into the middle of
 each of its supply pins at the top. The shares and the figures of the whole runs (R09 for the
-partitions, R10 for the top, whose figures did not change from R09) are given below.
+partitions, R12 for the top) are given below.
 
 ================  =========  ============  ============
 Level             Limit      VDD, R09      VSS, R09
@@ -168,7 +169,7 @@ its periods (section 4.3).
 -------------------
 
 The insertion delay from the top's clock pins to its registers, rising edge at 0 ps input
-transition, is given below. It is read from the top's Liberty views of the R10 layout
+transition, is given below. It is read from the top's Liberty views of the R12 layout
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of cpr_top_ss.lib, cpr_top_tt.lib and
 cpr_top_ff.lib, written by ``make handoff``). The rounding change's top views give the same
 figures to 0.1 ps.
@@ -176,15 +177,15 @@ figures to 0.1 ps.
 ==========  ===================  ===================  ===================
 Clock       SS (ps)              TT (ps)              FF (ps)
 ==========  ===================  ===================  ===================
-clk         264.6 to 313.5       200.3 to 240.1       162.6 to 199.0
-ring_clk    201.2 to 216.5       154.8 to 167.4       127.0 to 139.8
+clk         278.6 to 320.5       212.8 to 245.7       175.6 to 202.9
+ring_clk    236.8 to 256.7       180.7 to 195.8       147.9 to 163.9
 ==========  ===================  ===================  ===================
 
 The top balances the partitions' insertion delays against its own registers: after the
 tree is built, each partition's clock leaf is sized so that the pin's arrival plus the
-partition's own insertion meets the top's register mean. In the flat timing of the R10
-layouts (``make skew-check``) the partitions' mean clock arrival at SS lies 4.7 to 17.6 ps
-after the top's registers (loop partition 16.8 ps) against a 25 ps balance limit, and every
+partition's own insertion meets the top's register mean. In the flat timing of the R12
+layouts (``make skew-check``) the partitions' mean clock arrival at SS lies 0.1 to 4.9 ps
+after the top's registers (loop partition 1.5 ps) against a 25 ps balance limit, and every
 crossing between the levels meets its skew bound at SS and FF in both modes
 (runs/r10_balance.rst, runs/reports/flat_skew.txt).
 
@@ -265,7 +266,7 @@ LOOP_CTRL after a ring reset    kept                                  kept, bit 
 Sources                         rtl/, model/, tb/, tests/cases/       the base with eco/rtl.patch,
                                                                       model.patch, tb.patch and
                                                                       cases.patch (``make eco-src``)
-Layout                          R10 routed databases                  the base with the scripted ECO stage
+Layout                          R12 routed databases                  the base with the scripted ECO stage
                                                                       eco/rounding.tcl on the loop
                                                                       partition: 123 cells added, none
                                                                       moved or resized; the lane group
@@ -331,14 +332,11 @@ Item                                        Figure and state
 algorithm_dr_5_symbol_errors_at_0_5_ghz     SER 0.019 in the second half of the burst (known
                                             limit, section 7)
 algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the burst
-floorplan:cpr_top:control_region, R3-2      6 of the 361 top control registers stand in their
-                                            region after the scan swap; two attempts to keep
-                                            them there failed (runs/r10_balance.rst)
 route_cpr_top_drc                           one flow router marker at the loop partition's
                                             ``scan_in[1]`` (an artefact of its abstract); the
                                             sign-off command's routing and DRC checks pass
 skew_func_ff_view_u_loop_ring_clk,          the loop partition's ring_clk insertion at FF,
-skew_shift_ff_view_u_loop_ring_clk          46.45 ps, lies 0.02 ps past its view's range
+skew_shift_ff_view_u_loop_ring_clk          46.47 ps (R12), lies 0.04 ps past its view's range
 ==========================================  ==================================================
 
 9. Hand-off files

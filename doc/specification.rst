@@ -612,7 +612,11 @@ of the west-to-east path is then longer than about 220 um. The top has only the 
 above the loop partition, and no top route crosses it east to west. Vertical top routes
 (ring, clocks, resets, ``burst_`` and ``desc_``) may cross it on M7. The top's control logic
 (grant queue, scheduler, pilot locator) sits at the west end of the middle row, beside the
-loop partition's ``burst_`` and ``desc_`` pins.
+loop partition's ``burst_`` and ``desc_`` pins, in a placement region that keeps 6 um off the
+channels above and below, where the supply is weakest. The region also takes the top 24 um of
+the ingress strip below the ``grant_`` pins at the north-west corner: the grants arrive 340 ps
+into the cycle and the grant queue's input stage checks them at once (about 270 ps of logic
+at SS), which leaves no time for the 80 um from the north edge to the middle row (R12).
 
 The SRAMs are read and written only at burst start and end, so they stand at the two ends
 of the loop band, flush with its north edge, with their pins facing the middle. State store 0

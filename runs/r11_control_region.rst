@@ -74,8 +74,6 @@ rest up to ir) passed.
 4. Next
 =======
 
-R3-2 stays open, listed in signoff/pending, after three attempts. The region's middle-row box
-needs room or supply where its clock leaves gather: a wider box (into the channels above and
-below the loop partition's west end) or a supply strap at the loop partition's north-west
-corner, judged with the sign-off IR check alone (``--only ir``, about 20 minutes) before a
-whole run.
+The middle-row box needed room or supply where its clock leaves gathered. R12
+(runs/r12_control_region.rst) keeps the box off the channels, where the R10 drop map already
+read 3 to 4 mV, and passes the IR check.

@@ -287,7 +287,7 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - +25.99
      - 0
      - +9.44
-     - 0
+     - 1
      - 1
      - 
      - r10_balance.rst
@@ -327,10 +327,40 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - +14.80
      - 0
      - +6.11
-     - 
+     - 7
      - 1
      - 
      - r11_control_region.rst
+   * - R12
+     - cpr_top
+     - routed (flow), control region kept whole off the channels
+     - +31.67
+     - 0
+     - +7.57
+     - 9
+     - 1
+     - 
+     - r12_control_region.rst
+   * - R12
+     - cpr_top
+     - sign-off, whole run
+     - +32.18
+     - 0
+     - +8.09
+     - 
+     - 1
+     - 
+     - r12_control_region.rst
+   * - R12
+     - cpr_top (ECO revision)
+     - sign-off, whole run
+     - +32.18
+     - 0
+     - +8.09
+     - 
+     - 1
+     - 
+     - r12_control_region.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

@@ -73,34 +73,34 @@ cpr_top,bench_cycles,6904
 cpr_top,bench_gbaud,22.409
 cpr_top,bench_stream_end_ns,3539.58
 cpr_top,bench_stream_start_ns,1754.58
-cpr_top,cell_area_um2,2951.78
+cpr_top,cell_area_um2,2974.66
 cpr_top,core_area_um2,82889
 cpr_top,die_area_um2,84214.1
 cpr_top,excepted_endpoints,364
 cpr_top,exceptions,15
-cpr_top,hold_slack_ns,0.009443
+cpr_top,hold_slack_ns,0.008091
 cpr_top,max_delays_ns,14.714
 cpr_top,period_ns,0.714
-cpr_top,power_mw,184.768
-cpr_top,setup_slack_ns,0.025993
+cpr_top,power_mw,184.792
+cpr_top,setup_slack_ns,0.032176
 cpr_top,synth_cells,7736
 cpr_top,timed_endpoints,19208
-cpr_top,wire_length_um,438327
+cpr_top,wire_length_um,455456
 cpr_top_eco,bench_cycles,6904
 cpr_top_eco,bench_gbaud,22.409
 cpr_top_eco,bench_stream_end_ns,3539.58
 cpr_top_eco,bench_stream_start_ns,1754.58
-cpr_top_eco,cell_area_um2,2951.78
+cpr_top_eco,cell_area_um2,2974.66
 cpr_top_eco,core_area_um2,82889
 cpr_top_eco,die_area_um2,84214.1
 cpr_top_eco,eco_cells_changed,0
 cpr_top_eco,excepted_endpoints,364
 cpr_top_eco,exceptions,15
-cpr_top_eco,hold_slack_ns,0.009443
+cpr_top_eco,hold_slack_ns,0.008091
 cpr_top_eco,max_delays_ns,14.714
 cpr_top_eco,period_ns,0.714
-cpr_top_eco,power_mw,184.772
-cpr_top_eco,setup_slack_ns,0.025993
+cpr_top_eco,power_mw,184.795
+cpr_top_eco,setup_slack_ns,0.032176
 cpr_top_eco,synth_cells,7736
 cpr_top_eco,timed_endpoints,19208
-cpr_top_eco,wire_length_um,438327
+cpr_top_eco,wire_length_um,455456

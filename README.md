@@ -8,9 +8,9 @@ in SRAM between bursts. The block is built on ASAP7 with the core clock at 1.4 G
 hardened levels: the top (`cpr_top`), a lane group placed four times (`cpr_lane_group`) and
 the loop partition with four SRAMs (`cpr_loop`).
 
-![Routed top: four lane groups around the loop band, control at the west end of the band](doc/images/cpr_top_routed.png)
+![Routed top: four lane groups around the loop band, control at the west end of the band and under the grant pins at the north-west corner](doc/images/cpr_top_routed.png)
 
-The picture is the routed top of run R10 (`make picture`, which also draws the lane group and
+The picture is the routed top of run R12 (`make picture`, which also draws the lane group and
 the loop partition in doc/images/).
 
 ## Revisions
@@ -27,39 +27,40 @@ databases (doc/specification.rst, section 11; doc/integration.rst).
 ## Targets and results
 
 The table compares the specification's targets with the measured figures of the base
-revision: the lane group and loop partition of run R09 (commit adcff82) and the top of run R10
-(commit ece6449), which rebuilt only the top's clock tree. Sign-off figures come from the
-sign-off command's whole runs, flow figures from the routed flow, and flat figures from
+revision: the lane group and loop partition of run R09 (commit adcff82) and the top of run R12
+(commit 9d761f5), which rebuilt only the top (its clock tree balanced against the partitions in
+R10, its control region kept whole in R12). Sign-off figures come from the sign-off command's
+whole runs, flow figures from the routed flow, and flat figures from
 `make flat-timing skew-check` on the whole runs' layouts (runs/runs.rst,
-runs/r09_closure.rst, runs/r10_balance.rst). The ECO revision's figures follow the table.
+runs/r09_closure.rst, runs/r10_balance.rst, runs/r12_control_region.rst). The ECO revision's figures follow the table.
 
 | Target | Limit | Measured (lane group / loop / top) | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | +6.30 ps / +3.44 ps / +25.99 ps (sign-off) | R09 / R09 / R10 |
-| Hold, worst over the corners | 0 ps | +5.52 ps / +9.47 ps / +9.44 ps (sign-off) | R09 / R09 / R10 |
-| Flat timing across the hierarchy | 0 ps | func SS setup +4.93 ps, FF hold +9.44 ps; shift SS +6136 ps, FF hold +9.44 ps | R10 |
-| Skew at the crossings | within each crossing's bound; partitions within 25 ps of the top | every crossing within its bound at SS and FF, both modes; partitions' registers 4.7 to 17.6 ps after the top's at SS (loop partition 16.8 ps); the loop partition's ring_clk insertion at FF 0.02 ps past its view (listed) | R10 |
-| Outline | 12,100 / 15,900 / 89,000 um2 | 11,825 / 15,695 / 84,214 um2 (188.8 x 62.6, 363.3 x 43.2, 410.4 x 205.2 um, 2:1) | R09 / R09 / R10 |
+| Core clock at SS with OCV, setup | 0.714 ns | +6.30 ps / +3.44 ps / +32.18 ps (sign-off) | R09 / R09 / R12 |
+| Hold, worst over the corners | 0 ps | +5.52 ps / +9.47 ps / +8.09 ps (sign-off) | R09 / R09 / R12 |
+| Flat timing across the hierarchy | 0 ps | func SS setup +4.93 ps, FF hold +9.57 ps; shift SS +6144 ps, FF hold +9.57 ps | R12 |
+| Skew at the crossings | within each crossing's bound; partitions within 25 ps of the top | every crossing within its bound at SS and FF, both modes; partitions' registers within 5 ps of the top's at SS (loop partition +1.5 ps, lane groups +0.1 to +4.9 ps); the loop partition's ring_clk insertion at FF 0.04 ps past its view (listed) | R12 |
+| Outline | 12,100 / 15,900 / 89,000 um2 | 11,825 / 15,695 / 84,214 um2 (188.8 x 62.6, 363.3 x 43.2, 410.4 x 205.2 um, 2:1) | R09 / R09 / R12 |
 | Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R09 |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
 | Loop latency | 14 cycles | 14 cycles, matched cycle for cycle against the model | bench |
-| SLVT share | 32% a level | 28.0% / 29.0% / 12.5% routed | R09 / R09 / R10 |
+| SLVT share | 32% a level | 28.0% / 29.0% / 14.4% routed | R09 / R09 / R12 |
 | Utilization | 68% lane group, 62% loop | 66.9% / 62.9% placed | R09 |
 | Top channels | 12 um at most | 8.64, 10.78 and 8.64 um | R09 |
-| Static IR drop | 3% a rail over the levels, 1.5% a level | VDD 0.28% / 0.35% / 0.99%, sum 1.62%; VSS 0.28% / 0.32% / 1.00%, sum 1.60% | R09 / R09 / R10 |
-| Power in the sustained workload | no limit set | 33.36 mW a lane group, 28.66 mW loop, 184.8 mW the whole top (TT) | R09 / R09 / R10 |
+| Static IR drop | 3% a rail over the levels, 1.5% a level | VDD 0.28% / 0.35% / 0.99%, sum 1.62%; VSS 0.28% / 0.32% / 1.00%, sum 1.60% | R09 / R09 / R12 |
+| Power in the sustained workload | no limit set | 33.36 mW a lane group, 28.66 mW loop, 184.8 mW the whole top (TT) | R09 / R09 / R12 |
 | Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,597 / 7,736 (293,722 over all levels) synthesized | R09 |
-| ECO size | 250 cells added, moved or resized | 123 added, 0 moved, 0 resized (loop partition); none at the lane group and the top | R09 ECO, R10 |
+| ECO size | 250 cells added, moved or resized | 123 added, 0 moved, 0 resized (loop partition); none at the lane group and the top | R09 ECO, R12 |
 | Carrier offset range | specification 6.9 | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) | model-check |
 
 ## ECO revision
 
 | Figure | Limit | Loop partition | Lane group | Top | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R09 ECO / R09 ECO / R10 |
-| Setup at SS, hold | 0 ps | +3.27 ps, +9.23 ps | +6.30 ps, +5.52 ps | +25.99 ps, +9.44 ps | R09 ECO / R09 ECO / R10 |
-| Cells added, moved, resized | 250 | 123, 0, 0 | 0, 0, 0 | 0, 0, 0 | R09 ECO / R09 ECO / R10 |
-| Frozen items kept | all | 7 of 7 | every item | 29 of 29 | R09 ECO / R09 ECO / R10 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R09 ECO / R09 ECO / R12 |
+| Setup at SS, hold | 0 ps | +3.27 ps, +9.23 ps | +6.30 ps, +5.52 ps | +32.18 ps, +8.09 ps | R09 ECO / R09 ECO / R12 |
+| Cells added, moved, resized | 250 | 123, 0, 0 | 0, 0, 0 | 0, 0, 0 | R09 ECO / R09 ECO / R12 |
+| Frozen items kept | all | 7 of 7 | every item | 29 of 29 | R09 ECO / R09 ECO / R12 |
 
 The revision's loop partition is the base one with the scripted ECO stage, its lane group the
 base one, and its top the base top's layout read with the revised loop partition (its GDS
@@ -69,31 +70,32 @@ takes in the new partition). Its routed netlist is proved equal to the patched R
 ## Status
 
 Every level of both revisions passes its sign-off whole run with SIGNOFF PASS: the base
-revision's lane group and loop partition (R09) and top (R10), and the ECO revision's loop
-partition and lane group (R09 ECO) and top (R10), whose summaries are in runs/reports/. The
+revision's lane group and loop partition (R09) and top (R12), and the ECO revision's loop
+partition and lane group (R09 ECO) and top (R12), whose summaries are in runs/reports/. The
 project's own checks pass on the same layouts: flat timing, the skew check, the IR sum and
-SRAM power, the floorplan and routed-level checks, equivalence and scan shift. The design is
-**not signed off as a whole**, for these reasons:
+SRAM power, the floorplan and routed-level checks, equivalence and scan shift. The landing
+checks rebuild every level from a clean checkout, and their final DEFs were byte-identical to
+the three layouts of these runs (compared at commit c9059b8). The design is **not signed off
+as a whole**, for these reasons:
 
-- Six rows stay on the open list (signoff/pending), each with its figure and cause: the
+- Five rows stay on the open list (signoff/pending), each with its figure and cause: the
   algorithm checks at 0.5 and 1.0 GHz carrier offsets (known limit, doc/specification.rst
-  section 6.9); the top's control registers outside their region after the scan swap (R3-2;
-  three attempts failed, the last on the top's IR drop, runs/r11_control_region.rst); one flow router marker at the loop partition's
-  `scan_in[1]`, an artefact of its abstract, where the sign-off routing and DRC checks of the
-  same top pass; and the loop partition's ring_clk insertion at FF, 0.02 ps past its view's
-  range in both modes (cause not found; two candidates ruled out).
+  section 6.9); one flow router marker at the loop partition's `scan_in[1]`, an artefact of
+  its abstract, where the sign-off routing and DRC checks of the same top pass; and the loop
+  partition's ring_clk insertion at FF, 0.04 ps past its view's range in both modes (cause
+  not found; two candidates ruled out).
 - No `make signoff` was run from a clean checkout. The whole runs were made with its commands
   on a working build, one level at a time (the two tops side by side), and take about six
   hours for both revisions.
 
-The run records are runs/r09_closure.rst, runs/r10_balance.rst and runs/r11_control_region.rst, and the review findings
-with their state are in doc/design_review.rst (R3-2 open).
+The run records are runs/r09_closure.rst, runs/r10_balance.rst, runs/r11_control_region.rst
+(a failed attempt, taken back) and runs/r12_control_region.rst, and the review findings with
+their state are in doc/design_review.rst (R3-1 to R3-7 pass).
 
 **RTL freeze** is declared at commit f29afc2. **Netlist freeze** of the base revision is
-declared for the partitions at commit adcff82 (R09) and for the top at commit ece6449 (R10,
-the clock balance against the partitions); the ECO revision starts from these. Release 1.0 is
-not declared, since `make signoff` has not been run from a clean checkout and the rows above
-are open.
+declared for the partitions at commit adcff82 (R09) and for the top at commit 9d761f5 (R12);
+the ECO revision starts from these. Release 1.0 is not declared, since `make signoff` has not
+been run from a clean checkout and the rows above are open.
 
 ## Using the repository
 
