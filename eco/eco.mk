@@ -119,9 +119,9 @@ handoff-eco: $(call handoff_names,eco,cpr_lane_group) $(call handoff_names,eco,c
 # Sign-off of the revision
 # ============================================================================
 
-# Each level's whole run, after the base runs and one at a time, with the
-# verdict handling of the base levels. The top's check of levels reads the
-# revision's runs of both partitions.
+# Each level's whole run, with the verdict handling of the base levels,
+# beside the base runs. The top's check of levels reads the revision's runs
+# of both partitions.
 ECO_SIGNOFF := $(addprefix signoff-eco-,cpr_loop cpr_lane_group cpr_top)
 
 .PHONY: $(ECO_SIGNOFF)
@@ -131,11 +131,11 @@ $(ECO_SIGNOFF): signoff-eco-%: $(ECO_RTL)
 	signoff run signoff/$*_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$*_eco.log 2>&1 || { cat build/signoff/$*_eco.log; exit 1; }
 	cat build/signoff/$*_eco.log
 
-signoff-eco-cpr_loop:       signoff-cpr_top eco-synth eco-layout
-signoff-eco-cpr_lane_group: signoff-eco-cpr_loop $(ECO_LANE_GROUP)/final.def
-signoff-eco-cpr_top:        signoff-eco-cpr_lane_group eco-top
+signoff-eco-cpr_loop:       route eco-synth eco-layout
+signoff-eco-cpr_lane_group: route $(ECO_LANE_GROUP)/final.def
+signoff-eco-cpr_top:        signoff-eco-cpr_loop signoff-eco-cpr_lane_group eco-top
 
 # Both revisions in the full sign-off; the revision's stage and its proof on
 # every landing
-signoff: signoff-eco-cpr_top
+signoff-runs: signoff-eco-cpr_top
 test: eco-selftest eco-layout eco-equiv eco-equiv-selftest eco-scan-shift

@@ -66,14 +66,16 @@ signoff-early: place
 # ============================================================================
 
 # Every level from a clean checkout to GDS and its views, then the sign-off
-# command on each level, one whole run at a time (a run takes most of the
-# machine's memory), the partitions first, since the top's check of levels
-# reads their reports; then the project's own checks on the same layouts.
-# The verdict of each level is its report's last line; FAIL stops the target,
-# OPEN lets it go on to the other checks. After a layout change,
-# SIGNOFF_RECORD=--record renews runs/signoff.csv.
-SIGNOFF_JOBS   := 4
-SIGNOFF_RECORD ?=
+# command on each level. The whole runs that do not read each other run side
+# by side, SIGNOFF_PARALLEL at a time: the partitions of both revisions
+# first, then the two tops, since a top's check of levels reads its
+# partitions' reports. The project's own checks then run one at a time on
+# the same layouts. The verdict of each level is its report's last line;
+# FAIL stops the target, OPEN lets it go on to the other checks. After a
+# layout change, SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS     := 4
+SIGNOFF_PARALLEL := 4
+SIGNOFF_RECORD   ?=
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS_SIGNOFF))
 
@@ -82,8 +84,7 @@ $(addprefix signoff-,$(LEVELS_SIGNOFF)): signoff-%: route handoff-base
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > build/signoff/$*.log 2>&1 || { cat build/signoff/$*.log; exit 1; }
 	cat build/signoff/$*.log
 
-signoff-cpr_loop: signoff-cpr_lane_group
-signoff-cpr_top:  signoff-cpr_loop
+signoff-cpr_top: signoff-cpr_loop signoff-cpr_lane_group
 
 # IR drop summed over the levels, and SRAM power (DR-9), from the whole runs
 .PHONY: power-check power-check-selftest
@@ -103,7 +104,14 @@ power-check-selftest:
 	done < $(BAD_POWER)/expected.txt
 	echo "check_power failed the bad runs on every listed line"
 
-signoff: signoff-cpr_top flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv handoff
+SIGNOFF_CHECKS := flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv handoff
+
+.PHONY: signoff-runs
+signoff-runs: signoff-cpr_top
+
+signoff:
+	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-runs
+	$(MAKE) -j1 $(SIGNOFF_CHECKS)
 	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log build/signoff/$(level)_eco.log)
 
 # The summaries of the whole runs and the flat timing table, as committed in
