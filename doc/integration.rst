@@ -23,6 +23,10 @@ the loop partition of R09, unchanged, and the top of R12 (build/flow/LEVEL/final
 LEVEL.lef, with LEVEL one of the three level names; runs/r09_closure.rst,
 runs/r10_balance.rst, runs/r12_control_region.rst). Each row that gives a sign-off figure names its run.
 
+Release 1.0 is commit 958be03. Its ``make signoff`` from a clean checkout (R13,
+runs/r13_clean_signoff.rst) rebuilt these layouts byte for byte and gave SIGNOFF PASS at every
+level of both revisions; the items of section 8 stay open.
+
 2. Outline and pins
 ===================
 
@@ -336,7 +340,10 @@ route_cpr_top_drc                           one flow router marker at the loop p
                                             ``scan_in[1]`` (an artefact of its abstract); the
                                             sign-off command's routing and DRC checks pass
 skew_func_ff_view_u_loop_ring_clk,          the loop partition's ring_clk insertion at FF,
-skew_shift_ff_view_u_loop_ring_clk          46.47 ps (R12), lies 0.04 ps past its view's range
+skew_shift_ff_view_u_loop_ring_clk          46.47 ps (R12), lies 0.04 ps past its view's range:
+                                            its pin stands 52 um from its root buffer, a
+                                            wire that the view times from an ideal source,
+                                            about 2.3 ps short of a real driver (R13)
 ==========================================  ==================================================
 
 9. Hand-off files

@@ -361,6 +361,16 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - 1
      - 
      - r12_control_region.rst
+   * - R13
+     - every level, both revisions
+     - clean make signoff at 958be03, six whole runs
+     - +3.27 (cpr_loop_eco)
+     - 0
+     - +5.52 (cpr_lane_group)
+     - 
+     - 1 (cpr_top)
+     - 
+     - r13_clean_signoff.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

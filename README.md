@@ -32,7 +32,8 @@ revision: the lane group and loop partition of run R09 (commit adcff82) and the 
 R10, its control region kept whole in R12). Sign-off figures come from the sign-off command's
 whole runs, flow figures from the routed flow, and flat figures from
 `make flat-timing skew-check` on the whole runs' layouts (runs/runs.rst,
-runs/r09_closure.rst, runs/r10_balance.rst, runs/r12_control_region.rst). The ECO revision's figures follow the table.
+runs/r09_closure.rst, runs/r10_balance.rst, runs/r12_control_region.rst). The clean
+`make signoff` of R13 gave the same layouts and the same sign-off, flat and IR figures. The ECO revision's figures follow the table.
 
 | Target | Limit | Measured (lane group / loop / top) | Run |
 |---|---|---|---|
@@ -69,33 +70,35 @@ takes in the new partition). Its routed netlist is proved equal to the patched R
 
 ## Status
 
-Every level of both revisions passes its sign-off whole run with SIGNOFF PASS: the base
-revision's lane group and loop partition (R09) and top (R12), and the ECO revision's loop
-partition and lane group (R09 ECO) and top (R12), whose summaries are in runs/reports/. The
-project's own checks pass on the same layouts: flat timing, the skew check, the IR sum and
-SRAM power, the floorplan and routed-level checks, equivalence and scan shift. The landing
-checks rebuild every level from a clean checkout, and their final DEFs were byte-identical to
-the three layouts of these runs (compared at commit c9059b8). The design is **not signed off
-as a whole**, for these reasons:
+One `make signoff` from a clean checkout of commit 958be03 (run R13, runs/r13_clean_signoff.rst)
+rebuilt every level of both revisions and gave SIGNOFF PASS in all six whole runs: the base
+revision's lane group, loop partition and top, and the ECO revision's loop partition, lane
+group and top, each with its figures within 2% of runs/signoff.csv (the figures above, first
+made by R09, R09 ECO and R12 on the working build, whose final DEFs the clean run matched byte
+for byte). In the same target the project's own checks pass: flat timing, the skew check, the
+IR sum and SRAM power, the floorplan and routed-level checks, equivalence, scan shift and the
+four-state simulation, and the hand-off of both revisions is gathered. The summaries are in
+runs/reports/. The design is **not signed off as a whole**, since five rows stay on the open
+list (signoff/pending), each with its figure and cause:
 
-- Five rows stay on the open list (signoff/pending), each with its figure and cause: the
-  algorithm checks at 0.5 and 1.0 GHz carrier offsets (known limit, doc/specification.rst
-  section 6.9); one flow router marker at the loop partition's `scan_in[1]`, an artefact of
-  its abstract, where the sign-off routing and DRC checks of the same top pass; and the loop
-  partition's ring_clk insertion at FF, 0.04 ps past its view's range in both modes (cause
-  not found; two candidates ruled out).
-- No `make signoff` was run from a clean checkout. The whole runs were made with its commands
-  on a working build, one level at a time (the two tops side by side), and take about six
-  hours for both revisions.
+- the algorithm checks at 0.5 and 1.0 GHz carrier offsets (known limit, doc/specification.rst
+  section 6.9);
+- one flow router marker at the loop partition's `scan_in[1]` on the top, an artefact of its
+  abstract, where the sign-off routing and DRC checks of the same top pass;
+- the loop partition's ring_clk insertion at FF, 0.04 ps past its view's range in both modes.
+  Its pin stands 52 um from its root buffer, on a wire that the view times from an ideal
+  source and that a real driver takes about 2.3 ps longer to charge (R13). The fix, the root
+  buffers at their pins, needs the loop partition and the top rebuilt, and was not made.
 
 The run records are runs/r09_closure.rst, runs/r10_balance.rst, runs/r11_control_region.rst
-(a failed attempt, taken back) and runs/r12_control_region.rst, and the review findings with
-their state are in doc/design_review.rst (R3-1 to R3-7 pass).
+(a failed attempt, taken back), runs/r12_control_region.rst and runs/r13_clean_signoff.rst,
+and the review findings with their state are in doc/design_review.rst (R3-1 to R3-7 pass).
 
 **RTL freeze** is declared at commit f29afc2. **Netlist freeze** of the base revision is
 declared for the partitions at commit adcff82 (R09) and for the top at commit 9d761f5 (R12);
-the ECO revision starts from these. Release 1.0 is not declared, since `make signoff` has not
-been run from a clean checkout and the rows above are open.
+the ECO revision starts from these. **Release 1.0** is declared at commit 958be03, whose clean
+`make signoff` (R13) gave what this README states; the commits after it change only the
+documents, the report excerpts and the reasons given in the open list.
 
 ## Using the repository
 
@@ -112,11 +115,15 @@ runs the sign-off command's early checks on each placed level, and runs the ECO 
 layout stage on the routed loop partition with its equivalence proof and scan shift. Each of
 the project's own checks is first run on a bad input in tests/cases/ and must fail there.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and its views, runs the
-sign-off command on the lane group, the loop partition and the top in turn (each takes 60 to
-80 minutes and much of the machine), then the ECO revision's loop partition, lane group and
-top, then the flat timing across the hierarchy, the skew check, the IR drop summed over the
-levels and the SRAM power check, and gathers the hand-off. `make handoff` gathers, for each
+`make signoff` rebuilds every level from a clean checkout to GDS and its views, and runs the
+sign-off command's whole runs side by side wherever one does not read another: the lane group
+and loop partition of both revisions together, then each revision's top once its partitions
+have passed. It then runs the flat timing across the hierarchy, the skew check, the IR drop
+summed over the levels and the SRAM power check, the route and floorplan checks, scan shift,
+the four-state simulation and the equivalence proofs, and gathers the hand-off. From a clean
+checkout it took 2 h 40 min on 15 cores (R13), with up to 45 GB of memory and 1.5 GB of swap
+while the four partition runs went together; `make signoff SIGNOFF_PARALLEL=2` runs two at a
+time. `make handoff` gathers, for each
 revision and level, the routed database, GDS, LEF, Liberty at SS, TT and FF, routed netlist,
 SPEF for each corner and both modes' constraints in build/handoff/REVISION/LEVEL/, with the
 top's own abstracts for the chip top (doc/integration.rst, section 9).
