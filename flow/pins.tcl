@@ -85,8 +85,9 @@ foreach side {north south east west} {
 
 # One pin on the free track nearest to a place along the edge, at least one
 # pin pitch from the pins already there. Tracks are at least 0.036 um apart,
-# so four tracks either side cover any pin pitch under 0.144 um.
-proc place_near {name side at} {
+# so four tracks either side cover any pin pitch under 0.144 um. A wider
+# clearance, where given, is kept from every pin already on that edge.
+proc place_near {name side at {clearance ""}} {
   global tracks taken die_x0 die_y0 die_x1 die_y1 PIN_PITCH_END
   set coordinates $tracks($side)
   set count [llength $coordinates]
@@ -100,6 +101,14 @@ proc place_near {name side at} {
       for {set other [expr {$index - 4}]} {$other <= $index + 4} {incr other} {
         if {[dict exists $taken($side) $other] && abs([lindex $coordinates $other] - $track) < $PIN_PITCH_END - 0.001} {
           set clear 0
+        }
+      }
+      if {$clear && $clearance ne ""} {
+        foreach other [dict keys $taken($side)] {
+          if {abs([lindex $coordinates $other] - $track) < $clearance} {
+            set clear 0
+            break
+          }
         }
       }
       if {$clear && ($best eq "" || abs($track - $at) < abs([lindex $coordinates $best] - $at))} {
@@ -138,7 +147,7 @@ proc ports_matching {patterns} {
 }
 
 # A packed row of pins centred on a share of the edge
-proc place_row {names side share} {
+proc place_row {names side share {clearance ""}} {
   global PIN_PITCH_END die_x0 die_y0 die_x1 die_y1
   if {$side in {north south}} {
     set centre [expr {$die_x0 + $share * ($die_x1 - $die_x0)}]
@@ -148,7 +157,7 @@ proc place_row {names side share} {
   set start [expr {$centre - ([llength $names] - 1) * $PIN_PITCH_END / 2}]
   set index 0
   foreach name $names {
-    place_near $name $side [expr {$start + $index * $PIN_PITCH_END}]
+    place_near $name $side [expr {$start + $index * $PIN_PITCH_END}] $clearance
     incr index
   }
 }
@@ -207,18 +216,20 @@ foreach {side where patterns} $PIN_SIDES {
 
 # Scan chains of a partition: each clk chain takes an equal slice of the
 # width, in and out at the slice's quarters; the ring_clk chain sits beside
-# the ring pins.
+# the ring pins. Where the settings give SCAN_PIN_CLEARANCE, each scan pin
+# keeps that distance from every other pin.
 if {[info exists SCAN_RING_PINS]} {
+  set scan_clearance [expr {[info exists SCAN_PIN_CLEARANCE] ? $SCAN_PIN_CLEARANCE : ""}]
   set clk_chains [llength [lsearch -all -exact $SCAN_CHAIN_CLOCKS clk]]
   set slice 0
   set chain 0
   foreach clock $SCAN_CHAIN_CLOCKS {
     if {$clock eq "clk"} {
-      place_near scan_in\[$chain\]  north [expr {$die_x0 + ($slice + 0.25) / $clk_chains * ($die_x1 - $die_x0)}]
-      place_near scan_out\[$chain\] north [expr {$die_x0 + ($slice + 0.75) / $clk_chains * ($die_x1 - $die_x0)}]
+      place_near scan_in\[$chain\]  north [expr {$die_x0 + ($slice + 0.25) / $clk_chains * ($die_x1 - $die_x0)}] $scan_clearance
+      place_near scan_out\[$chain\] north [expr {$die_x0 + ($slice + 0.75) / $clk_chains * ($die_x1 - $die_x0)}] $scan_clearance
       incr slice
     } else {
-      place_row [list scan_in\[$chain\] scan_out\[$chain\]] north $SCAN_RING_PINS
+      place_row [list scan_in\[$chain\] scan_out\[$chain\]] north $SCAN_RING_PINS $scan_clearance
     }
     incr chain
   }

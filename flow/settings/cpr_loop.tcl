@@ -68,12 +68,22 @@ set PIN_GROUPS {
 
 # The top's control logic sits west of the band; its burst_ and desc_ pins
 # come in north, just east of the west SRAMs. Clocks, resets and ring come
-# in north as well.
+# in north as well, above the clock trees' root buffers and the ring node
+# (x 155 to 165 um, R13). At 0.3 of the edge the clock pins stood 52 and
+# 73 um from their root buffers; the timing view times that wire from an
+# ideal source at the port, and the top's driver charged it 2.3 ps slower
+# (R13 probes), so the partition's registers ended past its view at FF.
 set PIN_SIDES {
-  north 0.1 {^burst_ ^desc_}
-  north 0.3 {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^ring_in_ ^ring_out_ ^scan_en$}
+  north 0.1  {^burst_ ^desc_}
+  north 0.44 {^clk$ ^ring_clk$ ^rst_n$ ^ring_rst_n$ ^ring_in_ ^ring_out_ ^scan_en$}
 }
-set SCAN_RING_PINS 0.3
+set SCAN_RING_PINS 0.44
+
+# Scan pins keep a micron from every other pin. Placed at the end of a
+# packed row of tap pins (scan_in[1], R09), a scan pin met the abstract's
+# edge detail of its neighbour's wire, and the top's router left a marker
+# at it.
+set SCAN_PIN_CLEARANCE 1.0
 
 # ============================================================================
 # Scan
