@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 extract_routed $results/eco.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+references_by_corner
 report_corners eco_before
 
 # Setup keeps 5 ps in hand, about what sign-off's extraction read worse.
@@ -139,6 +140,7 @@ if {$failing || $electrical || [$markers getMarkerCount]} {
   extract_routed $results/eco.spef
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
+  references_by_corner
   report_corners eco
 } else {
   set_case_analysis 0 [get_ports scan_en]

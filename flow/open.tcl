@@ -58,8 +58,82 @@ proc read_constraints {} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     set_wire_rc -clock -layers $CLOCK_LAYERS
+    references_by_corner
   }
   set_dont_use $DONT_USE_CELLS
+}
+
+# Port budgets count from the register whose clock arrives nearest the
+# clock's mean arrival (at_mean_arrival in the SDC). With both corners in
+# one session that helper takes one register for both, the one nearest to
+# both means, while sign-off times each corner in a session of its own and
+# takes the register nearest to that corner's mean. In the loop partition the
+# two choices lay 17.6 ps apart at the slow corner (R14: the tap outputs
+# -0.02 ps with both corners loaded, -17.66 ps with the slow corner alone,
+# on one database and one set of parasitics), so repair judged the ports
+# against budgets that sign-off does not use. Where the settings give
+# PORT_REFERENCE_BY_CORNER, the late values of every port budget count from
+# the slow corner's register and the early values from the fast corner's,
+# as sign-off's sessions count them. The slow corner is the session's first.
+proc references_by_corner {} {
+  global corners reports PORT_REFERENCE_BY_CORNER
+  if {![info exists PORT_REFERENCE_BY_CORNER] || !$PORT_REFERENCE_BY_CORNER || [llength $corners] < 2} {
+    return
+  }
+  set chosen {}
+  foreach clock [all_clocks] {
+    set name  [get_name $clock]
+    set found [::clock_arrival::sinks $name]
+    foreach {kind corner} [list max [lindex $corners 0] min [lindex $corners end]] {
+      if {![dict exists $found $corner]} {
+        error "port budgets: no register arrival of $name at $corner"
+      }
+      set pins   [dict get $found $corner]
+      set mean   [::clock_arrival::mean $pins]
+      set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] }]
+      dict set chosen $name $kind [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    }
+  }
+
+  # The session's own constraints, written out, give every port budget with
+  # its values; each is set again with the reference of its kind.
+  set written $reports/port_budgets.sdc
+  write_sdc -no_timestamp $written
+  set file  [open $written]
+  set lines [split [read $file] \n]
+  close $file
+  set budgets {}
+  set ports   {}
+  set moved   0
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay } $line -> direction]} continue
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock] ||
+        ![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port] ||
+        ![regexp { \-(min|max) } $line -> kind]} {
+      error "port budgets: unread line: $line"
+    }
+    if {[regexp {\-reference_pin \[get_pins \{[^\}]+\}\]} $line]} {
+      set pin  [dict get $chosen $clock $kind]
+      set line [regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line "-reference_pin \[get_pins \{$pin\}\]"]
+      incr moved
+    }
+    lappend budgets $line
+    dict lappend ports "$direction $clock" $port
+  }
+  if {!$moved} {
+    error "port budgets: no budget counts from a register"
+  }
+  dict for {key names} $ports {
+    lassign $key direction clock
+    unset_${direction}_delay -clock [get_clocks $clock] [get_ports [lsort -unique $names]]
+  }
+  set file [open $written w]
+  puts $file [join $budgets \n]
+  close $file
+  read_sdc $written
+  dict for {clock kinds} $chosen {
+    puts "port budgets: $clock late values from [dict get $kinds max], early values from [dict get $kinds min]"
+  }
 }
 
 # Slack, area and the worst paths of a stage

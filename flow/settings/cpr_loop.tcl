@@ -121,6 +121,10 @@ set CTS_CLUSTER_DIAMETER 25
 set SETUP_MARGIN 0
 set HOLD_MARGIN  15
 
+# Repair judges the port budgets against the registers that sign-off's own
+# sessions take, one for each corner (flow/open.tcl, R14).
+set PORT_REFERENCE_BY_CORNER 1
+
 # ============================================================================
 # SRAM clocks
 # ============================================================================
