@@ -220,7 +220,49 @@ proc balance_partitions {} {
   detailed_placement
 }
 
+# The leaf that drives a partition's clock pin stands by that pin, just
+# outside the partition. A partition's timing view times its clock from the
+# pin as from an ideal source, so the less wire lies between the top's
+# driver and the partition's first buffer, the closer the partition's
+# registers come to its view; the skew check counts the partition's
+# insertion from that driver. Where the tree builder left these leaves, in
+# a channel up to 68 um from their pins (R14), the lane groups' registers
+# ended up to 8.6 ps past their views at the fast corner.
+proc place_partition_leaves {} {
+  global BLOCKS
+  set block [ord::get_db_block]
+  set row   [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $BLOCKS [[$inst getMaster] getName]] < 0} continue
+    set box [$inst getBBox]
+    foreach clock {clk ring_clk} {
+      set iterm [$inst findITerm $clock]
+      set net   [$iterm getNet]
+      set leaf  [$net getFirstOutput]
+      if {$leaf eq "NULL" || [llength [$net getITerms]] != 2} {
+        error "partition leaves: [$inst getName]/$clock has no leaf buffer of its own"
+      }
+      set buffer [$leaf getInst]
+      set pin    [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+      if {[$pin yMax] >= [$box yMax]} {
+        set y [expr {[$box yMax] + $row}]
+      } elseif {[$pin yMin] <= [$box yMin]} {
+        set y [expr {[$box yMin] - 2 * $row}]
+      } else {
+        error "partition leaves: [$inst getName]/$clock is not on a north or south edge"
+      }
+      lassign [$buffer getLocation] x0 y0
+      $buffer setLocation $x $y
+      puts [format "partition leaves: %s/%s leaf %s moved %.2f um" [$inst getName] $clock [$buffer getName] \
+        [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+  detailed_placement
+}
+
 if {[info exists BLOCKS]} {
+  place_partition_leaves
   balance_partitions
   report_clock_latency
 }
