@@ -277,19 +277,32 @@ connect $ctrl_2 QN  $ctrl_2_n
 connect $ctrl_2 CLK [pin_net $ctrl_1 CLK]
 connect $ctrl_2 SE  [pin_net $ctrl_1 SE]
 
-# Scan order: ctrl_q[1], then the new bit, then ctrl_q[1]'s old successor
+# Scan order: ctrl_q[1], then the new bit, then ctrl_q[1]'s old successor.
+# The successor's scan input can stand behind buffers or a pair of inverters
+# that repair built on ctrl_q[1]'s output (R14: a logic inverter and a
+# rebuffer inverter); the new register takes the successor's old scan input
+# net, and the successor takes the new register's output.
 set successors {}
-foreach iterm [$ctrl_1_n getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    lappend successors $iterm
+set queue [list $ctrl_1_n]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend successors $iterm
+    } elseif {[regexp {^(BUF|HB|INV)} [[$load getMaster] getName]]} {
+      lappend queue [pin_net $load Y]
+    }
   }
 }
 if {[llength $successors] != 1} {
   error "eco: ctrl_q\[1\] feeds [llength $successors] scan inputs"
 }
 set successor [[lindex $successors 0] getInst]
+set scan_in   [[lindex $successors 0] getNet]
 connect $successor SI $ctrl_2_n
-connect $ctrl_2 SI $ctrl_1_n
+connect $ctrl_2 SI $scan_in
 puts "eco: scan chain [$ctrl_1 getName] -> [$ctrl_2 getName] -> [$successor getName]"
 
 # Next state: ctrl_q[1]'s update gates, on bit 2 of the write word. They
