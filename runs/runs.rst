@@ -371,6 +371,56 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - 1 (cpr_top)
      - 
      - r13_clean_signoff.rst
+   * - R14
+     - cpr_loop
+     - routed, pins over the root buffers (R14-1)
+     - -9.48
+     - -126.90
+     - -0.79
+     - 
+     - 0
+     - 
+     - r14_pins_and_budgets.rst
+   * - R14
+     - cpr_loop
+     - routed, with -skip_size_down (R14-2, taken back)
+     - -17.66
+     - -124.13
+     - -5.27
+     - 
+     - 0
+     - 
+     - r14_pins_and_budgets.rst
+   * - R14
+     - cpr_loop
+     - routed, budgets per corner in repair (R14-3)
+     - +1.80
+     - 0
+     - +11.50
+     - 
+     - 0
+     - 
+     - r14_pins_and_budgets.rst
+   * - R14
+     - cpr_top
+     - routed, leaves by the partition pins (R14-4)
+     - +41.85
+     - 0
+     - +7.53
+     - 
+     - 0
+     - 
+     - r14_pins_and_budgets.rst
+   * - R14
+     - every level, both revisions
+     - clean make signoff at 7651e1d, six whole runs
+     - +1.86 (cpr_loop_eco)
+     - 0
+     - +5.52 (cpr_lane_group)
+     - 
+     - 0 (cpr_top)
+     - 
+     - r14_pins_and_budgets.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.
