@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7. R09 closed R3-1 and R3-6, R10 closed R3-7 and R12 closed R3-2. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7, and the skew check on R12 and R14's probes added R3-8 and R3-9. R09 closed R3-1 and R3-6, R10 closed R3-7, R12 closed R3-2 and R14 closed R3-8 and R3-9. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -79,7 +79,7 @@ listed below.
        about 120 ps on a cycle-7 path.
      - Sign-selected pair registered at load in the base. The ECO changes only the pair.
      - dr7_rounding, ECO cycle-7 timing, cell count and equivalence with bit 2 at 0 (runs/)
-     - base mode passes; ECO mode passes: cpr_loop_eco whole run (SS setup +3.27 ps, 123
+     - base mode passes; ECO mode passes: cpr_loop_eco whole run (R14: SS setup +1.86 ps, 121
        cells added, its bench of every case against the reference model, which rounds as
        the base with bit 2 at 0) and ``make eco-equiv`` (routed netlist equal to the patched
        RTL)
@@ -208,6 +208,27 @@ listed below.
        plus its view's insertion nearest the top's register mean (flow/cts.tcl).
      - skew-check on the R10 top, runs/r10_balance.rst
      - passes (R10: loop partition +16.8 ps, lane groups +4.7 to +17.6 ps at SS)
+   * - R3-8
+     - minor
+     - Found by the project's skew check on R12, not by the review: the loop partition's
+       ring_clk registers stood 0.04 ps past its FF view. Its clock pins stood 52 and 73 um
+       from their root buffers, a wire that the view times from an ideal source, and the top's
+       leaves for the partition pins stood up to 68 um from them once the top was rebuilt.
+     - The partition's clock pins stand over its root buffers, and the top places each
+       partition pin's leaf by that pin (specification, section 9.1).
+     - skew-check on the R14 layouts, runs/r14_pins_and_budgets.rst
+     - passes (R14: every level inside its view, no row listed)
+   * - R3-9
+     - moderate
+     - Found in R14's probe sessions, not by the review: with both corners in one session the
+       port budgets count from another reference register than sign-off's one-corner sessions
+       take, so the repair stages judged the loop partition's tap outputs 17.6 ps better than
+       sign-off, and left them 9 to 18 ps short.
+     - Repair counts the late budgets from the slow corner's reference register and the early
+       ones from the fast corner's (flow/open.tcl, loop partition).
+     - the loop partition's ECO stage and final timing against its sign-off slack,
+       runs/r14_pins_and_budgets.rst
+     - passes (R14: +0.23 ps in the ECO stage, +1.80 ps final, +2.07 ps at sign-off)
 
 2. Status
 =========

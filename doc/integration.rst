@@ -18,14 +18,15 @@ resets and scan come in on the north edge. The ports and their behaviour are giv
 interface document (doc/interface.rst). The block exists in two revisions, the base and the
 rounding change (section 6).
 
-The layout figures below are read from the routed layouts of run R12: the lane group and
-the loop partition of R09, unchanged, and the top of R12 (build/flow/LEVEL/final.def and
-LEVEL.lef, with LEVEL one of the three level names; runs/r09_closure.rst,
-runs/r10_balance.rst, runs/r12_control_region.rst). Each row that gives a sign-off figure names its run.
+The layout figures below are read from the routed layouts of run R14: the lane group of R09,
+unchanged, and the loop partition and the top as R14 rebuilt them (build/flow/LEVEL/final.def
+and LEVEL.lef, with LEVEL one of the three level names; runs/r09_closure.rst,
+runs/r12_control_region.rst, runs/r14_pins_and_budgets.rst). Each row that gives a sign-off
+figure names its run.
 
-Release 1.0 is commit 958be03. Its ``make signoff`` from a clean checkout (R13,
-runs/r13_clean_signoff.rst) rebuilt these layouts byte for byte and gave SIGNOFF PASS at every
-level of both revisions; the items of section 8 stay open.
+Release 1.1 is commit 7651e1d. Its ``make signoff`` from a clean checkout (R14,
+runs/r14_pins_and_budgets.rst) built these layouts and gave SIGNOFF PASS at every level of
+both revisions; the items of section 8 stay open.
 
 2. Outline and pins
 ===================
@@ -34,7 +35,7 @@ level of both revisions; the items of section 8 stay open.
 -----------
 
 The outlines of the three levels and the places of the partitions in the top are given
-below (R12, DEF ``DIEAREA`` and the top's ``COMPONENTS``). Positions are the lower-left
+below (R14, DEF ``DIEAREA`` and the top's ``COMPONENTS``; unchanged since R12). Positions are the lower-left
 corners of the placed instances in top coordinates.
 
 ================  ===================  ==========  ====================  ===========
@@ -57,8 +58,9 @@ routes over the block. The top's abstract (cpr_top.lef, section 9) has the same 
 2.2 Pins
 --------
 
-The pins were counted from each level's R12 DEF (the same counts and places as R08, but for
-the ``grant_`` pins, which R12 moved to the north-west corner). Every pin shape was moved to its placed
+The pins were counted from each level's R14 DEF (the same counts as R08; R12 moved the
+``grant_`` pins to the north-west corner, and R14 the loop partition's clocks, resets and ring
+pins to x = 158.8 to 161.3 um of its north edge, over its clock trees' root buffers). Every pin shape was moved to its placed
 location, assigned to the die edge that it touches and counted by its layer. The supply pins
 are counted apart (section 3). The LEF of each partition lists the same number of pins as
 its DEF (699 and 1,607). The pins of the top are listed below.
@@ -132,16 +134,16 @@ out as 1.5% to the top and 1.5% to each partition (signoff/LEVEL.limits.toml,
 ``ir_drop_pct``). The sign-off analysis of a level takes its own supply pins as ideal
 sources, so the drop of the chip's grid down to the top's M7 straps is not part of the 3%.
 The analysis counts 2 mW for each SRAM and feeds each partition's current into the middle of
-each of its supply pins at the top. The shares and the figures of the whole runs (R09 for the
-partitions, R12 for the top) are given below.
+each of its supply pins at the top. The shares and the figures of the whole runs of R14 are
+given below.
 
 ================  =========  ============  ============
-Level             Limit      VDD, R09      VSS, R09
+Level             Limit      VDD, R14      VSS, R14
 ================  =========  ============  ============
-cpr_top           1.5%       0.99%         1.00%
-cpr_lane_group    1.5%       0.28%         0.28%
-cpr_loop          1.5%       0.35%         0.32%
-sum               3.0%       1.62%         1.60%
+cpr_top           1.5%       0.990%        0.999%
+cpr_lane_group    1.5%       0.282%        0.285%
+cpr_loop          1.5%       0.545%        0.418%
+sum               3.0%       1.817%        1.701%
 ================  =========  ============  ============
 
 4. Clocks and resets
@@ -173,7 +175,7 @@ its periods (section 4.3).
 -------------------
 
 The insertion delay from the top's clock pins to its registers, rising edge at 0 ps input
-transition, is given below. It is read from the top's Liberty views of the R12 layout
+transition, is given below. It is read from the top's Liberty views of the R14 layout
 (``min_clock_tree_path`` and ``max_clock_tree_path`` of cpr_top_ss.lib, cpr_top_tt.lib and
 cpr_top_ff.lib, written by ``make handoff``). The rounding change's top views give the same
 figures to 0.1 ps.
@@ -181,17 +183,20 @@ figures to 0.1 ps.
 ==========  ===================  ===================  ===================
 Clock       SS (ps)              TT (ps)              FF (ps)
 ==========  ===================  ===================  ===================
-clk         278.6 to 320.5       212.8 to 245.7       175.6 to 202.9
-ring_clk    236.8 to 256.7       180.7 to 195.8       147.9 to 163.9
+clk         303.4 to 353.3       230.0 to 269.0       186.8 to 221.7
+ring_clk    201.9 to 233.6       153.3 to 180.2       125.5 to 149.8
 ==========  ===================  ===================  ===================
 
 The top balances the partitions' insertion delays against its own registers: after the
 tree is built, each partition's clock leaf is sized so that the pin's arrival plus the
-partition's own insertion meets the top's register mean. In the flat timing of the R12
-layouts (``make skew-check``) the partitions' mean clock arrival at SS lies 0.1 to 4.9 ps
-after the top's registers (loop partition 1.5 ps) against a 25 ps balance limit, and every
-crossing between the levels meets its skew bound at SS and FF in both modes
-(runs/r10_balance.rst, runs/reports/flat_skew.txt).
+partition's own insertion meets the top's register mean. The leaf that drives each
+partition's clock pin stands by that pin, so that the partition's view, which times its clock
+from the pin, holds in the flat design. In the flat timing of the R14 layouts
+(``make skew-check``) the partitions' mean clock arrival at SS lies -5.3 to +18.4 ps from the
+top's registers on clk (loop partition +3.0 ps, lane group 0 +18.4 ps) and -0.3 to +16.7 ps
+on ring_clk, against a 25 ps balance limit; every level's insertion lies inside its timing
+view, and every crossing between the levels meets its skew bound at SS and FF in both modes
+(runs/r14_pins_and_budgets.rst, runs/reports/flat_skew.txt).
 
 4.3 Resets
 ----------
@@ -270,9 +275,9 @@ LOOP_CTRL after a ring reset    kept                                  kept, bit 
 Sources                         rtl/, model/, tb/, tests/cases/       the base with eco/rtl.patch,
                                                                       model.patch, tb.patch and
                                                                       cases.patch (``make eco-src``)
-Layout                          R12 routed databases                  the base with the scripted ECO stage
+Layout                          R14 routed databases                  the base with the scripted ECO stage
                                                                       eco/rounding.tcl on the loop
-                                                                      partition: 123 cells added, none
+                                                                      partition: 121 cells added, none
                                                                       moved or resized; the lane group
                                                                       and the top's own layout unchanged
 ==============================  ====================================  =====================================
@@ -294,13 +299,13 @@ next load, so a burst in flight always keeps the rounding of its own load.
 
 The rounding change exists as the four patches of eco/, as the bench of the patched RTL
 (``make eco-bench``), and on the layout (``make eco-layout``): the scripted stage
-eco/rounding.tcl adds 123 cells to the routed loop partition of the base revision beside the
+eco/rounding.tcl adds 121 cells to the routed loop partition of the base revision beside the
 loop control register and the rounding registers, joins the new flops to existing clock
 leaves and to an existing scan chain, and routes them incrementally. ``make eco-equiv``
 proves the routed netlist equal to the patched RTL, and ``make eco-scan-shift`` shifts a
 pattern through every chain of the revised partition. The sign-off figures of both revisions
-are in the README (targets and results), and the whole runs in runs/r09_closure.rst and
-runs/r10_balance.rst. The revision's clock pins, pins, pin order, outline, clock tree and the
+are in the README (targets and results), and the whole runs in
+runs/r14_pins_and_budgets.rst. The revision's clock pins, pins, pin order, outline, clock tree and the
 placement of every base cell are those of the base (``[frozen]`` in
 signoff/cpr_loop_eco.toml), so the chip's floorplan and grid take either revision unchanged.
 
@@ -327,8 +332,10 @@ figure is an estimate.
 8. Open items
 =============
 
-The design is not signed off as a whole while the items below are open. They are the rows of
-signoff/pending and the open findings of the design review (doc/design_review.rst).
+Every level of both revisions is signed off (R14). The items below stay open: they are the
+rows of signoff/pending, the project's own algorithm checks at carrier offsets outside the
+range that the block tracks (section 7), which is also what finding DR-5 of the design review
+leaves open; every other finding passes (doc/design_review.rst).
 
 ==========================================  ==================================================
 Item                                        Figure and state
@@ -336,14 +343,6 @@ Item                                        Figure and state
 algorithm_dr_5_symbol_errors_at_0_5_ghz     SER 0.019 in the second half of the burst (known
                                             limit, section 7)
 algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the burst
-route_cpr_top_drc                           one flow router marker at the loop partition's
-                                            ``scan_in[1]`` (an artefact of its abstract); the
-                                            sign-off command's routing and DRC checks pass
-skew_func_ff_view_u_loop_ring_clk,          the loop partition's ring_clk insertion at FF,
-skew_shift_ff_view_u_loop_ring_clk          46.47 ps (R12), lies 0.04 ps past its view's range:
-                                            its pin stands 52 um from its root buffer, a
-                                            wire that the view times from an ideal source,
-                                            about 2.3 ps short of a real driver (R13)
 ==========================================  ==================================================
 
 9. Hand-off files

@@ -662,6 +662,11 @@ crossing see nearly the same arrival. Skew at port registers is checked at sign-
 SRAM clocks come from the clock gates in the SRAM wrappers. ``scan_en`` gets a buffer tree
 of its own.
 
+A partition's timing view times its clock from the clock pin as from an ideal source, so
+little wire may lie between the top's driver and the partition's first buffer: each
+partition's clock pins stand over the root buffers of its trees, and the top's leaf buffer
+for each partition clock pin stands by that pin, just outside the partition (R14).
+
 9.2 Corners and top budgets
 ---------------------------
 
