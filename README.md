@@ -101,8 +101,8 @@ runs/r14_pins_and_budgets.rst, and the review findings with their state are in
 doc/design_review.rst (R3-1 to R3-9 pass).
 
 **RTL freeze** is declared at commit f29afc2. **Netlist freeze** of the base revision is
-declared at commit 7651e1d (R14), whose layouts the loop partition and the top were rebuilt
-into; the lane group's netlist is unchanged since commit adcff82 (R09). The ECO revision starts
+declared at commit 7651e1d (R14) for the loop partition and the top, which R14 rebuilt; the
+lane group's netlist is unchanged since commit adcff82 (R09). The ECO revision starts
 from these. **Release 1.1** is declared at commit 7651e1d, whose clean `make signoff` (R14)
 gave what this README states; the commits after it change only the documents, the report
 excerpts, the pictures and runs/signoff.csv as that run wrote it. Release 1.0 (commit
