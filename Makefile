@@ -29,9 +29,9 @@ SETTINGS := flow/open.tcl flow/settings/asap7.tcl flow/settings/plan.tcl
 
 ROUTE_STAGES := port_buffers cts global_route detail_route eco final
 
-STAGES_cpr_lane_group := floorplan taps grid pins scan_swap global_place scan_stitch detail_place $(ROUTE_STAGES)
-STAGES_cpr_loop       := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place $(ROUTE_STAGES)
-STAGES_cpr_top        := floorplan macros taps grid pins scan_swap global_place scan_stitch detail_place $(ROUTE_STAGES)
+STAGES_cpr_lane_group := floorplan taps grid pins scan_swap global_place spares scan_stitch detail_place $(ROUTE_STAGES)
+STAGES_cpr_loop       := floorplan macros taps grid pins scan_swap global_place spares scan_stitch detail_place $(ROUTE_STAGES)
+STAGES_cpr_top        := floorplan macros taps grid pins scan_swap global_place spares scan_stitch detail_place $(ROUTE_STAGES)
 
 BLOCKS   := cpr_lane_group cpr_loop
 CORNERS  := ss tt ff

@@ -219,9 +219,9 @@ foreach net $old_scan_out_nets {
   remove_unloaded $net
 }
 
-# Any other tie cell left with no load
+# Any other tie cell left with no load, but for the spares, which are kept
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set net NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -60,6 +60,32 @@ set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set SCAN_CHAIN_FIRST 0
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One spare cluster: cell and count. ASAP7 has no 2:1 multiplexer; AO22 with
+# a spare inverter on the select serves as one.
+set SPARE_CELLS {
+  SDFHx1_ASAP7_75t_R    2
+  AO22x1_ASAP7_75t_R    4
+  NAND2xp5_ASAP7_75t_R  4
+  NOR2xp67_ASAP7_75t_R  4
+  AOI21xp5_ASAP7_75t_R  2
+  OAI21xp5_ASAP7_75t_R  2
+  AOI22xp5_ASAP7_75t_R  2
+  XOR2xp5_ASAP7_75t_R   1
+  INVx2_ASAP7_75t_R     4
+  BUFx2_ASAP7_75t_R     1
+  BUFx4_ASAP7_75t_R     1
+  TIEHIx1_ASAP7_75t_R   1
+  TIELOx1_ASAP7_75t_R   1
+}
+
+# Tie cells that hold the spares' inputs low, inputs on each
+set SPARE_TIE        TIELOx1_ASAP7_75t_R
+set SPARE_TIE_FANOUT 16
+
+# ============================================================================
 # Grid and rows
 # ============================================================================
 

@@ -57,6 +57,18 @@ set SCAN_ENABLE_FANOUT 24
 set PLACE_DENSITY 0.72
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters on a grid of this pitch (um) over the core, and by region: name,
+# clusters and the registers that mark it. The ring region's spare flops take
+# ring_clk, all others clk.
+set SPARE_PITCH   20
+set SPARE_REGIONS {
+  ring 1 {u_ring_node.*}
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

@@ -102,6 +102,21 @@ set SCAN_ENABLE_FANOUT 24
 set PLACE_DENSITY 0.68
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters on a grid of this pitch (um) over the core, and more by the logic
+# that loop changes touch: name, clusters and the registers that mark it.
+# The ring region's spare flops take ring_clk, all others clk.
+set SPARE_PITCH   30
+set SPARE_REGIONS {
+  filter 3 {u_filter.*}
+  config 3 {u_config.* u_regs.*}
+  burst  2 {u_burst.*}
+  ring   2 {u_ring_node.*}
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

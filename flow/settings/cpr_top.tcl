@@ -100,6 +100,20 @@ set SCAN_ENABLE_FANOUT 24
 set PLACE_DENSITY 0.60
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters on a grid of this pitch (um), moved to the nearest rows outside
+# the partitions, and more by the ring node and the control region: name,
+# clusters and the registers that mark it. The ring region's spare flops
+# take ring_clk, all others clk.
+set SPARE_PITCH   120
+set SPARE_REGIONS {
+  ring    2 {u_ring_node.*}
+  control 3 {u_scheduler.* u_registers.* u_pilot_gen.* u_reset.*}
+}
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 

@@ -24,3 +24,6 @@ set LOOP_UTILIZATION       62
 
 # Area that placement repair adds over the scan netlist, as a factor
 set PLACE_GROWTH   1.04
+
+# Spare cells of each level, percent of its cell area
+set SPARE_SHARE    {1.0 2.0}
