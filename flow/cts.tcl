@@ -271,6 +271,11 @@ if {[info exists BLOCKS]} {
 # Repair
 # ============================================================================
 
+# The port budgets' registers are chosen again on the estimated wires, as
+# in the routed stages (eco.tcl): chosen as the constraints are read, before
+# any wire, they can be other registers than sign-off's.
+estimate_parasitics -placement
+references_by_corner $PORT_SETUP_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 

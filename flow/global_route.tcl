@@ -16,6 +16,7 @@ global_route \
   -verbose
 
 estimate_parasitics -global_routing
+references_by_corner $PORT_SETUP_MARGIN
 report_corners routed
 
 # ============================================================================

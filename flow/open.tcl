@@ -75,7 +75,16 @@ proc read_constraints {} {
 # PORT_REFERENCE_BY_CORNER, the late values of every port budget count from
 # the slow corner's register and the early values from the fast corner's,
 # as sign-off's sessions count them. The slow corner is the session's first.
-proc references_by_corner {} {
+# The SRAMs' clock pins are left out, as sign-off leaves out every block;
+# the helper counts them here because this tool takes them for plain cells.
+# A margin, where given, tightens the late values, so that the repairs ahead
+# of detailed routing leave the ports room for the wire that it adds.
+proc block_pin {pin} {
+  set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+  expr {$master ne "NULL" && [$master isBlock]}
+}
+
+proc references_by_corner {{margin 0}} {
   global corners reports PORT_REFERENCE_BY_CORNER
   if {![info exists PORT_REFERENCE_BY_CORNER] || !$PORT_REFERENCE_BY_CORNER || [llength $corners] < 2} {
     return
@@ -88,7 +97,7 @@ proc references_by_corner {} {
       if {![dict exists $found $corner]} {
         error "port budgets: no register arrival of $name at $corner"
       }
-      set pins   [dict get $found $corner]
+      set pins   [dict filter [dict get $found $corner] script {pin time} { expr {![block_pin $pin]} }]
       set mean   [::clock_arrival::mean $pins]
       set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] }]
       dict set chosen $name $kind [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
@@ -115,6 +124,12 @@ proc references_by_corner {} {
     if {[regexp {\-reference_pin \[get_pins \{[^\}]+\}\]} $line]} {
       set pin  [dict get $chosen $clock $kind]
       set line [regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line "-reference_pin \[get_pins \{$pin\}\]"]
+      if {$kind eq "max" && $margin != 0} {
+        if {![regexp {^(set_\w+_delay) ([-0-9.]+) (.*)$} $line -> command value rest]} {
+          error "port budgets: unread value: $line"
+        }
+        set line "$command [expr {$value + $margin}] $rest"
+      }
       incr moved
     }
     lappend budgets $line

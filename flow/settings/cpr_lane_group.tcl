@@ -87,3 +87,13 @@ set CTS_CLUSTER_DIAMETER 25
 
 set SETUP_MARGIN 0
 set HOLD_MARGIN  10
+
+# Repair judges the port budgets against the registers that sign-off's own
+# sessions take, one for each corner (flow/open.tcl).
+set PORT_REFERENCE_BY_CORNER 1
+
+# The ports' late budgets are this much tighter (ps) in the repairs ahead of
+# detailed routing. The grad_g outputs lost 13 to 15 ps between global and
+# detailed routing in the output buffer's wire (R15), which the routed
+# repair, moving no cell, could not win back.
+set PORT_SETUP_MARGIN 15

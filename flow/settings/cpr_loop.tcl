@@ -140,6 +140,10 @@ set HOLD_MARGIN  15
 # sessions take, one for each corner (flow/open.tcl, R14).
 set PORT_REFERENCE_BY_CORNER 1
 
+# The ports' late budgets are this much tighter (ps) in the repairs ahead of
+# detailed routing.
+set PORT_SETUP_MARGIN 0
+
 # ============================================================================
 # SRAM clocks
 # ============================================================================

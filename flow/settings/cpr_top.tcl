@@ -142,3 +142,11 @@ array set PARTITION_BALANCE_OFFSET {clk 15 ring_clk 0}
 
 set SETUP_MARGIN 0
 set HOLD_MARGIN  10
+
+# Repair judges the port budgets against the registers that sign-off's own
+# sessions take, one for each corner (flow/open.tcl).
+set PORT_REFERENCE_BY_CORNER 1
+
+# The ports' late budgets are this much tighter (ps) in the repairs ahead of
+# detailed routing.
+set PORT_SETUP_MARGIN 0
