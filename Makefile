@@ -270,7 +270,7 @@ check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)
 # checks that the case lists. A listed line may carry the start of the
 # check's detail after the padded name. Each case is level:folder.
 BAD_FLOORPLAN       := tests/cases/floorplan_bad
-BAD_FLOORPLAN_CASES := cpr_loop:. cpr_top:cpr_top cpr_top:cpr_top_unparsed
+BAD_FLOORPLAN_CASES := cpr_loop:. cpr_top:cpr_top cpr_top:cpr_top_unparsed cpr_lane_group:cpr_lane_group_spares
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW)

@@ -6,10 +6,12 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
 import sys
+from collections import Counter
 
 # Signal and supply layers of each level, from the specification
 TOP_LAYER = {"cpr_lane_group": "M5", "cpr_loop": "M6", "cpr_top": "M7"}
@@ -20,6 +22,19 @@ EDGE_TOLERANCE = 0.3
 END_GAP = 2.0
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 CONTROL_GROUP = "control"
+
+# Spare clusters
+SPARE_NAME = re.compile(r"^spare_(\w+?)_(0|[1-9]\d*)_(?:(0|[1-9]\d*)|tie(0|[1-9]\d*))$")
+SPARE_GRID = "grid"
+SPARE_CLOCKS = {"ring": "ring_clk"}
+SPARE_CLOCK = "clk"
+SPARE_FLOP = "SDFH"
+SPARE_UNTIED = {"CLK", "SE", "SI"}
+SPARE_MARGIN = 10.0
+SPARE_STEP = 2.0
+CLOCK_CELLS = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
+ENABLE_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 # ============================================================================
@@ -164,6 +179,7 @@ def read_def(path):
         name = statement.split()[1]
         head = statement.split("+")[0]
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    design["pin_nets"] = {(inst, pin): net for net, pins in design["nets"].items() for inst, pin in pins}
 
     for line in sections.get("SPECIALNETS", []):
         design["special_layers"].update(re.findall(r"\b(M\d+|Pad)\b", line))
@@ -445,40 +461,44 @@ def check_control_region(report, design, macros, settings):
     report.check("control region", bool(names) and not missed, detail)
 
 
+def pin_direction(design, macros, inst, pin):
+    component = design["components"].get(inst)
+    if not component:
+        return ""
+    return macros.get(component["master"], {}).get("pins", {}).get(pin, "")
+
+
+def trace_source(design, macros, inst, pin):
+    """Port behind an input pin, and the masters of the cells passed on the way."""
+    passed = []
+    for _ in range(32):
+        net = design["pin_nets"].get((inst, pin))
+        if net is None:
+            return None, passed
+        ports = [name for owner, name in design["nets"][net] if owner == "PIN"]
+        if ports:
+            return ports[0], passed
+        drivers = [owner for owner, name in design["nets"][net]
+                   if owner != "PIN" and pin_direction(design, macros, owner, name) == "OUTPUT"]
+        if not drivers:
+            return None, passed
+        inst = drivers[0]
+        passed.append(design["components"][inst]["master"])
+        pin = "CLK" if (inst, "CLK") in design["pin_nets"] else "A"
+    return None, passed
+
+
 def check_scan(report, design, macros, settings):
     clocks = tcl_list(settings["SCAN_CHAIN_CLOCKS"])
     first = int(settings["SCAN_CHAIN_FIRST"])
     limit = int(settings["SCAN_MAX_LENGTH"])
     first_stage, second_stage = tcl_list(settings["SCAN_SYNC_STAGES"])
 
-    members = {}
-    for net, pins in design["nets"].items():
-        for inst, pin in pins:
-            members[(inst, pin)] = net
+    members = design["pin_nets"]
     port_net = {name: pin["net"] for name, pin in design["pins"].items()}
 
-    def direction(inst, pin):
-        component = design["components"].get(inst)
-        if not component:
-            return ""
-        return macros.get(component["master"], {}).get("pins", {}).get(pin, "")
-
     def clock_of(inst):
-        for _ in range(32):
-            net = members.get((inst, "CLK"))
-            if net is None:
-                return None
-            ports = [pin for owner, pin in design["nets"][net] if owner == "PIN"]
-            if ports:
-                return ports[0]
-            drivers = [owner for owner, pin in design["nets"][net] if owner != "PIN" and direction(owner, pin) == "OUTPUT"]
-            if not drivers:
-                return None
-            inst = drivers[0]
-            if (inst, "CLK") not in members and (inst, "A") in members:
-                members_clk = members[(inst, "A")]
-                members[(inst, "CLK")] = members_clk
-        return None
+        return trace_source(design, macros, inst, "CLK")[0]
 
     scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDFH")}
 
@@ -502,6 +522,7 @@ def check_scan(report, design, macros, settings):
         return found
 
     seen = set()
+    chained = {}
     for index, clock in enumerate(clocks):
         port = first + index
         net = port_net.get(f"scan_in[{port}]")
@@ -518,6 +539,7 @@ def check_scan(report, design, macros, settings):
             order.append(following[0])
             net = members.get((following[0], "QN"))
         seen.update(order)
+        chained.update((inst, clock) for inst in order)
         chain_clocks = {clock_of(inst) for inst in order}
         report.check(f"scan chain {port}", ended and 0 < len(order) <= limit,
                      f"{len(order)} flops from scan_in[{port}] to scan_out[{port}]" + ("" if ended else ", not closed"))
@@ -531,6 +553,343 @@ def check_scan(report, design, macros, settings):
     loads = len([1 for owner, pin in design["nets"].get(enable, []) if owner != "PIN"])
     fanout = int(settings["SCAN_ENABLE_FANOUT"])
     report.check("scan_en tree", 0 < loads <= fanout, f"scan_en drives {loads} loads, at most {fanout}")
+    return chained
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+def spare_mix(settings, macros):
+    """Cells of one cluster by master, the inputs its ties hold and the ties it needs."""
+    words = tcl_list(settings.get("SPARE_CELLS", ""))
+    tie = settings.get("SPARE_TIE")
+    fanout = settings.get("SPARE_TIE_FANOUT", "")
+    problems = []
+    if not words or len(words) % 2 or not all(count.isdigit() for count in words[1::2]):
+        problems.append(f"SPARE_CELLS not parsed: {{{' '.join(words)}}}")
+    else:
+        problems += [f"{master} not in the LEF" for master in words[0::2] if master not in macros]
+    if tie not in macros:
+        problems.append(f"SPARE_TIE {tie} not in the LEF")
+    if not fanout.isdigit() or int(fanout) == 0:
+        problems.append(f"SPARE_TIE_FANOUT not parsed: {fanout!r}")
+    if problems:
+        return None, ", ".join(problems)
+
+    mix = Counter({master: int(count) for master, count in zip(words[0::2], words[1::2])})
+    inputs = sum(count * len(tied_pins(master, macros)) for master, count in mix.items())
+    return {"cells": mix, "inputs": inputs, "tie": tie, "fanout": int(fanout),
+            "ties": math.ceil(inputs / int(fanout))}, ""
+
+
+def tied_pins(master, macros):
+    flop = master.startswith(SPARE_FLOP)
+    return [pin for pin, kind in macros[master]["pins"].items() if kind == "INPUT" and not (flop and pin in SPARE_UNTIED)]
+
+
+def spare_regions(settings):
+    words = tcl_list(settings.get("SPARE_REGIONS", ""))
+    if not words or len(words) % 3 or not all(count.isdigit() for count in words[1::3]):
+        return None
+    return {name: (int(count), tcl_list(patterns)) for name, count, patterns in zip(words[0::3], words[1::3], words[2::3])}
+
+
+def spare_clusters(design, regions):
+    """Spare cells and ties by (region, cluster), and the spare names that do not parse."""
+    known = {SPARE_GRID} | set(regions or {})
+    clusters = {}
+    unparsed = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) not in known:
+            unparsed.append(name)
+            continue
+        cluster = clusters.setdefault((match.group(1), int(match.group(2))), {"cells": {}, "ties": {}})
+        if match.group(3) is not None:
+            cluster["cells"][int(match.group(3))] = name
+        else:
+            cluster["ties"][int(match.group(4))] = name
+    order = [SPARE_GRID] + list(regions or {})
+    ordered = dict(sorted(clusters.items(), key=lambda item: (order.index(item[0][0]), item[0][1])))
+    return ordered, sorted(unparsed)
+
+
+def tcl_glob(pattern):
+    """A Tcl string match pattern as a regular expression."""
+    parts = []
+    index = 0
+    while index < len(pattern):
+        char = pattern[index]
+        if char == "\\" and index + 1 < len(pattern):
+            index += 1
+            parts.append(re.escape(pattern[index]))
+        elif char == "*":
+            parts.append(".*")
+        elif char == "?":
+            parts.append(".")
+        elif char == "[" and "]" in pattern[index + 1:]:
+            end = pattern.index("]", index + 1)
+            parts.append("[" + "".join(c if c == "-" else re.escape(c) for c in pattern[index + 1:end]) + "]")
+            index = end
+        else:
+            parts.append(re.escape(char))
+        index += 1
+    return re.compile("".join(parts) + r"\Z", re.S)
+
+
+def cluster_label(key):
+    return f"spare_{key[0]}_{key[1]}"
+
+
+def cluster_members(cluster):
+    return list(cluster["cells"].values()) + list(cluster["ties"].values())
+
+
+def cluster_centroid(design, macros, cluster):
+    """Mean of the cells' centres; None while a cell is unplaced or unknown."""
+    centres = []
+    for name in cluster_members(cluster):
+        component = design["components"][name]
+        if component["location"] is None or component["master"] not in macros:
+            return None
+        box = box_of(component, macros)
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+
+
+def region_counts(clusters):
+    counts = Counter(region for region, _ in clusters)
+    return ", ".join(f"{region} {count}" for region, count in counts.items()) or "none"
+
+
+def examples(items, limit=3):
+    return ": " + ", ".join(items[:limit]) + (f" and {len(items) - limit} more" if len(items) > limit else "") if items else ""
+
+
+def check_spare_mix(report, design, plan, problem, clusters):
+    if plan is None:
+        report.check("spare mix", False, problem)
+        return
+    total = sum(plan["cells"].values())
+    wrong = []
+    for key, cluster in clusters.items():
+        masters = Counter(design["components"][name]["master"] for name in cluster["cells"].values())
+        ties = Counter(design["components"][name]["master"] for name in cluster["ties"].values())
+        faults = []
+        for kind, difference in (("short", plan["cells"] - masters), ("extra", masters - plan["cells"])):
+            if difference:
+                listed = [f"{count} {master}" for master, count in difference.items()]
+                faults.append(f"{kind} " + " ".join(listed[:2]) + (" ..." if len(listed) > 2 else ""))
+        if not faults and sorted(cluster["cells"]) != list(range(total)):
+            faults.append("cells not numbered from 0")
+        if ties != Counter({plan["tie"]: plan["ties"]}):
+            faults.append("ties " + (" ".join(f"{count} {master}" for master, count in ties.items()) or "none"))
+        elif sorted(cluster["ties"]) != list(range(plan["ties"])):
+            faults.append("ties not numbered from 0")
+        if faults:
+            wrong.append(f"{cluster_label(key)} {len(cluster['cells'])} cells, " + ", ".join(faults))
+    cells = sum(len(cluster["cells"]) for cluster in clusters.values())
+    ties = sum(len(cluster["ties"]) for cluster in clusters.values())
+    detail = (f"{len(clusters) - len(wrong)} of {len(clusters)} clusters ({region_counts(clusters)}) hold {total} cells "
+              f"and {plan['ties']} {plan['tie']}, {cells} spare cells and {ties} ties" + examples(wrong))
+    report.check("spare mix", bool(clusters) and not wrong, detail)
+
+
+def check_spare_regions(report, design, macros, settings, regions, clusters, unparsed):
+    problems = []
+    if unparsed:
+        problems.append(f"{len(unparsed)} spare names not parsed" + examples(unparsed))
+    if regions is None:
+        problems.append(f"SPARE_REGIONS not parsed: {{{settings.get('SPARE_REGIONS', '')}}}")
+        regions = {}
+    grid = sorted(number for region, number in clusters if region == SPARE_GRID)
+    pitch = settings.get("SPARE_PITCH")
+    if grid and not pitch:
+        problems.append(f"{len(grid)} grid clusters without SPARE_PITCH")
+    if pitch and not grid:
+        problems.append(f"no grid clusters at SPARE_PITCH {pitch}")
+    if grid != list(range(len(grid))):
+        problems.append("grid clusters not numbered from 0")
+
+    placed = {}
+    for name, component in design["components"].items():
+        if component["location"] is not None and not name.startswith("spare_") and component["master"] in macros:
+            placed[re.sub(r"\\(.)", r"\1", name)] = box_of(component, macros)
+    summary = []
+    for region, (count, patterns) in regions.items():
+        numbers = sorted(number for name, number in clusters if name == region)
+        if len(numbers) != count:
+            problems.append(f"{region} {len(numbers)} clusters, planned {count}")
+        elif numbers != list(range(count)):
+            problems.append(f"{region} clusters numbered {numbers}")
+        globs = [tcl_glob(pattern) for pattern in patterns]
+        boxes = [box for name, box in placed.items() if any(glob.match(name) for glob in globs)]
+        if not boxes:
+            problems.append(f"no placed cells of {{{' '.join(patterns)}}}")
+            continue
+        bound = (min(b[0] for b in boxes) - SPARE_MARGIN, min(b[1] for b in boxes) - SPARE_MARGIN,
+                 max(b[2] for b in boxes) + SPARE_MARGIN, max(b[3] for b in boxes) + SPARE_MARGIN)
+        within = 0
+        for number in numbers:
+            centroid = cluster_centroid(design, macros, clusters[(region, number)])
+            if centroid is None:
+                problems.append(f"spare_{region}_{number} not placed")
+                continue
+            x, y = centroid
+            off = math.hypot(max(bound[0] - x, 0, x - bound[2]), max(bound[1] - y, 0, y - bound[3]))
+            if off > 0:
+                problems.append(f"spare_{region}_{number} at ({x:.1f}, {y:.1f}) um, {off:.1f} um off {{{' '.join(patterns)}}}")
+            else:
+                within += 1
+        summary.append(f"{region} {within} of {count}")
+    detail = (", ".join([f"grid {len(grid)}"] + summary) + f" within {SPARE_MARGIN:g} um of their registers"
+              + ("" if not problems else ", " + ", ".join(problems)))
+    report.check("spare regions", not problems, detail)
+
+
+def check_spare_spread(report, design, macros, settings, clusters):
+    pitch = settings.get("SPARE_PITCH", "")
+    try:
+        pitch = float(pitch)
+    except ValueError:
+        report.check("spare spread", False, f"SPARE_PITCH not parsed: {pitch!r}")
+        return
+    centroids = {key: cluster_centroid(design, macros, cluster) for key, cluster in clusters.items()}
+    unplaced = [cluster_label(key) for key, centroid in centroids.items() if centroid is None]
+    centroids = [centroid for centroid in centroids.values() if centroid]
+    if unplaced or not centroids or not design["rows"]:
+        report.check("spare spread", False, f"{len(centroids)} placed clusters, {len(design['rows'])} rows, "
+                     f"{len(unplaced)} clusters not placed" + examples(unplaced))
+        return
+    samples = 0
+    far = 0
+    worst = (0.0, None)
+    for x0, y, x1 in design["rows"]:
+        middle = y + 0.135
+        steps = int((x1 - x0) / SPARE_STEP)
+        for x in [x0 + step * SPARE_STEP for step in range(steps + 1)] + [x1]:
+            distance = min(math.hypot(x - cx, middle - cy) for cx, cy in centroids)
+            samples += 1
+            far += distance > pitch
+            if distance > worst[0]:
+                worst = (distance, (x, middle))
+    where = f" at ({worst[1][0]:.1f}, {worst[1][1]:.1f})" if worst[1] else ""
+    report.check("spare spread", far == 0,
+                 f"{far} of {samples} points on {len(design['rows'])} rows farther than {pitch:g} um from "
+                 f"{len(centroids)} clusters, farthest {worst[0]:.1f} um{where}")
+
+
+def check_spare_share(report, design, macros, settings):
+    bounds = tcl_list(settings.get("SPARE_SHARE", ""))
+    try:
+        low, high = (float(value) for value in bounds)
+    except ValueError:
+        report.check("spare share", False, f"SPARE_SHARE not parsed: {{{' '.join(bounds)}}}")
+        return
+    unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in macros})
+    if unknown:
+        report.check("spare share", False, "masters not in the LEF" + examples(unknown))
+        return
+    cells = spares = 0.0
+    for name, component in design["components"].items():
+        macro = macros[component["master"]]
+        if macro["class"].startswith("BLOCK"):
+            continue
+        area = macro["size"][0] * macro["size"][1]
+        cells += area
+        if name.startswith("spare_"):
+            spares += area
+    share = 100.0 * spares / cells if cells else 0.0
+    report.check("spare share", cells > 0 and low <= share <= high,
+                 f"{share:.2f}% ({spares:.1f} of {cells:.1f} um2 of cells), planned {low:g} to {high:g}%")
+
+
+def check_spare_ties(report, design, macros, plan, problem, clusters):
+    if plan is None or not clusters:
+        report.check("spare ties", False, problem or "no spare clusters")
+        return
+    nets = design["nets"]
+    pin_nets = design["pin_nets"]
+    loose, crowded, foreign, connected, unknown = [], [], [], [], []
+    inputs = outputs = most = 0
+    for key, cluster in clusters.items():
+        ties = set(cluster["ties"].values())
+        held = set()
+        for name in cluster["cells"].values():
+            master = design["components"][name]["master"]
+            if master not in macros:
+                unknown.append(name)
+                continue
+            for pin in tied_pins(master, macros):
+                inputs += 1
+                held.add((name, pin))
+                net = pin_nets.get((name, pin))
+                drivers = [(owner, end) for owner, end in nets.get(net, [])
+                           if owner == "PIN" or pin_direction(design, macros, owner, end) == "OUTPUT"]
+                if len(drivers) != 1 or drivers[0][0] not in ties:
+                    loose.append(f"{name}/{pin}")
+            if master.startswith(SPARE_FLOP):
+                continue
+            for pin, kind in macros[master]["pins"].items():
+                if kind != "OUTPUT":
+                    continue
+                outputs += 1
+                if len(nets.get(pin_nets.get((name, pin)), [])) > 1:
+                    connected.append(f"{name}/{pin}")
+        for tie in ties:
+            master = design["components"][tie]["master"]
+            for pin, kind in macros.get(master, {}).get("pins", {}).items():
+                if kind != "OUTPUT":
+                    continue
+                loads = [end for end in nets.get(pin_nets.get((tie, pin)), []) if end != (tie, pin)]
+                most = max(most, len(loads))
+                if len(loads) > plan["fanout"]:
+                    crowded.append(f"{tie} {len(loads)}")
+                foreign += [f"{tie} to {owner}/{end}" for owner, end in loads if (owner, end) not in held]
+    detail = (f"{inputs - len(loose)} of {inputs} inputs held by own ties, {len(crowded)} ties over {plan['fanout']} loads "
+              f"(most {most}), {len(foreign)} tie loads elsewhere, {outputs - len(connected)} of {outputs} outputs open"
+              + examples(unknown + loose + crowded + foreign + connected))
+    report.check("spare ties", inputs > 0 and not (loose or crowded or foreign or connected or unknown), detail)
+
+
+def check_spare_clocks(report, design, macros, clusters, chained):
+    off_clock, off_enable, off_chain = [], [], []
+    domains = Counter()
+    for (region, _), cluster in clusters.items():
+        clock = SPARE_CLOCKS.get(region, SPARE_CLOCK)
+        for name in cluster["cells"].values():
+            if not design["components"][name]["master"].startswith(SPARE_FLOP):
+                continue
+            domains[clock] += 1
+            port, passed = trace_source(design, macros, name, "CLK")
+            if port != clock or not all(CLOCK_CELLS.match(master) for master in passed):
+                off_clock.append(f"{name} on {port or 'no port'}")
+            port, passed = trace_source(design, macros, name, "SE")
+            inverted = sum(bool(INVERTER.match(master)) for master in passed) % 2
+            if port != "scan_en" or inverted or not all(ENABLE_CELLS.match(master) for master in passed):
+                off_enable.append(f"{name} SE from {port or 'no port'}")
+            if chained.get(name) != clock:
+                off_chain.append(f"{name} on {'a ' + chained[name] + ' chain' if name in chained else 'no chain'}")
+    flops = sum(domains.values())
+    split = ", ".join(f"{count} on {clock}" for clock, count in sorted(domains.items()))
+    detail = (f"{flops} spare flops" + (f" ({split})" if split else "") + f", {len(off_clock)} off their clock, {len(off_enable)} off scan_en, "
+              f"{len(off_chain)} off a chain of their clock" + examples(off_clock + off_enable + off_chain))
+    report.check("spare clocks", flops > 0 and not (off_clock or off_enable or off_chain), detail)
+
+
+def check_spares(report, design, macros, settings, chained):
+    plan, problem = spare_mix(settings, macros)
+    regions = spare_regions(settings)
+    clusters, unparsed = spare_clusters(design, regions)
+    check_spare_mix(report, design, plan, problem, clusters)
+    check_spare_regions(report, design, macros, settings, regions, clusters, unparsed)
+    check_spare_spread(report, design, macros, settings, clusters)
+    check_spare_share(report, design, macros, settings)
+    check_spare_ties(report, design, macros, plan, problem, clusters)
+    check_spare_clocks(report, design, macros, clusters, chained)
 
 
 # ============================================================================
@@ -563,7 +922,8 @@ def main():
         check_loop_macros(report, design, macros, settings)
     check_pins(report, design, settings)
     check_layers(report, design, settings, arguments.level)
-    check_scan(report, design, macros, settings)
+    chained = check_scan(report, design, macros, settings)
+    check_spares(report, design, macros, settings, chained)
 
     # A listed miss stays a FAIL line but does not fail the level; a listed
     # check that passes is a stale row and does.
