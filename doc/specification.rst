@@ -649,6 +649,97 @@ Signals and supply use M1 to M5 in the lane group, M1 to M6 in the loop partitio
 M7 at the top. The lane group's supply pins are M5 straps, joined by top M6 straps. The loop
 partition's are M6 straps, joined by top M7 straps.
 
+8.5 Spare cells
+---------------
+
+Changes to the loop are approved only after a field trial, so they will arrive when masks
+already exist. Every level therefore carries clusters of spare cells, so that such a change
+can be made in metal and vias alone. A later loop change is expected to look like the
+rounding change of section 11, which is the only sample so far. Synthesized from its RTL, the
+rounding change added 121 cells to the loop partition (R14 clean run, base and revised routed
+netlists compared).
+
+====================================  =====  ==========================================
+Cells of the rounding change          Count  Spare that takes the function
+====================================  =====  ==========================================
+AND2                                  36     AO22 with one pair tied, or NAND2 and INV
+AO22                                  30     AO22
+AO21, OA21, AO211, OA211              16     AOI21 or OAI21 and INV
+AOI22, OAI22, AOI221, OAI221          9      AOI22, AOI21 and NAND2
+OR2, OR3, OR4, AND3, AND4             13     NOR2 or NAND2 trees and INV
+inverters                             6      INV
+buffers (BUFx4f) and hold delays      8      BUFx2, BUFx4
+NAND2, NOR2                           2      NAND2, NOR2
+scan flip-flop                        1      SDFHx1
+====================================  =====  ==========================================
+
+Most of the change is multiplexer bits and gated loads, so AO22 cells and two-input gates
+make up most of a cluster. Every cluster holds the cells listed below, 29 spare cells of
+2.93 um2, with the TIELOx1 cells that hold their inputs. ASAP7 has no 2:1 multiplexer cell. An
+AO22 with a spare inverter on the select serves as one.
+
+=====================  =====  ===============================================
+Cell                   Count  Use
+=====================  =====  ===============================================
+SDFHx1                 2      register bit, on a scan chain
+AO22x1                 4      multiplexer bit, AND2, AND-OR
+NAND2xp5, NOR2xp67     4, 4   two-input logic
+AOI21xp5, OAI21xp5     2, 2   AND-OR and OR-AND
+AOI22xp5               2      inverted multiplexer bit
+XOR2xp5                1      parity, compare, toggle
+INVx2                  4      inversion, select of an AO22 multiplexer
+BUFx2, BUFx4           1, 1   two drives, for a long net or a repair
+TIEHIx1, TIELOx1       1, 1   constant for a changed input
+=====================  =====  ===============================================
+
+Every input of a spare cell, and the D pin of each spare flip-flop, is tied low by one of the
+cluster's own TIELOx1 cells, at most 16 inputs each (four ties a cluster). No input floats,
+and every spare gate holds a fixed state. Outputs are left open. A change cuts an input from
+its tie and joins it to its new net in metal. The spare gates and their ties are kept from
+the repair stages.
+
+A spare flip-flop is a scan flop (SDFHx1). Its clock pin is on the clock net of its domain
+before the clock tree is built, so the tree builder buffers and balances it with the other
+registers of that clock, and it is not kept from the tree builder for that reason. Its SE pin
+is on ``scan_en``, and chain stitching puts it on the level's chain of its clock, so a spare
+flop that a later change uses is already testable. In function mode it holds 0. The flops
+of the ring clusters are on ``ring_clk`` and all others on ``clk``, so each level has spare
+flops of both clocks.
+
+Clusters stand on a grid over each level's core, one at the middle of each grid cell, moved
+to the nearest row. A site within half a pitch of an earlier one is dropped, which thins the
+grid in the top's narrow strips. More clusters stand in the regions that loop changes touch,
+at the centroids of equal slices of the region's registers. The layout stage after global
+placement (flow/spares.tcl) finds those regions by their register names and places the
+clusters, and chain stitching and legal placement follow. The four lane groups share one
+layout and so carry four times the lane group's clusters. The counts and shares are given
+below for the R15 placements. The floorplan check counts each level's clusters and their
+cells against this section.
+
+===============  ======  ============  =================================  =====  =====  =====
+Level            Pitch   Grid          Regions                            Cells  um2    Share
+===============  ======  ============  =================================  =====  =====  =====
+cpr_lane_group   20 um   40 (10 x 4)   ring 1                             1,353  127.3  1.66%
+cpr_loop         30 um   26 (13 x 2)   filter 3, config 3, burst 2,       1,188  111.8  1.55%
+                                       ring 2
+cpr_top          120 um  8 (4 x 2)     ring 2, control 3                  429    40.4   1.43%
+===============  ======  ============  =================================  =====  =====  =====
+
+The regions are marked by these registers: filter ``u_filter``, config ``u_config`` and
+``u_regs`` (loop configuration and register map), burst ``u_burst``, ring ``u_ring_node``, and
+at the top control ``u_scheduler``, ``u_registers``, ``u_pilot_gen`` and ``u_reset``. The
+top's control clusters join the control placement region. The share is the spares' area over
+the level's cell area at placement, and each level keeps it between 1% and 2%. With the spares
+counted, the lane group's and loop partition's utilization stay within the floorplan check's
+2 points of their targets.
+
+By count, the rounding change, made again in metal, would take the spares of about twelve
+clusters, the six of the loop's filter and config regions and the grid clusters within about
+40 um of them. Those hold 48 AO22, 48 NAND2, 48 NOR2, 72 AOI or OAI cells and 48 inverters.
+The AND2 and AO22 cells take the AO22s and NAND2-inverter pairs, and a NAND2 or NOR2 with its
+inputs joined serves where the inverters run short. This estimate has not been tried as a
+metal-only change.
+
 9. Clocking, timing and power
 =============================
 
@@ -780,8 +871,9 @@ A burst in flight always keeps the pairs of its own load.
 
 The clock tree and everything outside the loop partition are frozen, and at most 250 cells
 may be added, moved or resized. The new flop joins an existing clock leaf and the loop
-partition's scan chain. Spare gates and spare flops are placed near the load logic and the
-loop control register after global placement, with their inputs tied.
+partition's scan chain. The change adds its cells in free sites by the load logic and the
+loop control register. It leaves the spare cells of section 8.5 in place, and the count
+covers every cell that it adds or moves.
 
 11.3 Sources of the revision
 ----------------------------
