@@ -189,7 +189,8 @@ foreach site $sites {
     }
   }
 
-  # Inputs held low by the cluster's own ties, SPARE_TIE_FANOUT each
+  # Inputs held low by the cluster's own ties, SPARE_TIE_FANOUT each. A net
+  # named as its cell stops netlist readers, so the tie nets end in _low.
   set loads {}
   foreach {inst dx dy} $cells {
     set master [$inst getMaster]
@@ -200,7 +201,7 @@ foreach site $sites {
   set ties [expr {int(ceil(double([llength $loads]) / $SPARE_TIE_FANOUT))}]
   for {set t 0} {$t < $ties} {incr t} {
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$t]
-    set net [odb::dbNet_create $block ${prefix}_tie$t]
+    set net [odb::dbNet_create $block ${prefix}_low$t]
     [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $loads [expr {$t * $SPARE_TIE_FANOUT}] [expr {($t + 1) * $SPARE_TIE_FANOUT - 1}]] {
       $iterm connect $net
