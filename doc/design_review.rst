@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7, and the skew check on R12 and R14's probes added R3-8 and R3-9. R09 closed R3-1 and R3-6, R10 closed R3-7, R12 closed R3-2 and R14 closed R3-8 and R3-9. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7, and the skew check on R12 and R14's probes added R3-8 and R3-9. R09 closed R3-1 and R3-6, R10 closed R3-7, R12 closed R3-2 and R14 closed R3-8 and R3-9. The review of release 1.1 added R4-1 to R4-6, which R15 and R16 answer. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -229,6 +229,63 @@ listed below.
      - the loop partition's ECO stage and final timing against its sign-off slack,
        runs/r14_pins_and_budgets.rst
      - passes (R14: +0.23 ps in the ECO stage, +1.80 ps final, +2.07 ps at sign-off)
+   * - R4-1
+     - moderate
+     - Loop changes are approved after a field trial, so they arrive when masks exist. With no
+       spare cells, the smallest such change (the rounding change added 121 cells) needs new
+       masks on every layer.
+     - Spare clusters at every level, by the logic that loop changes touch, inputs tied, flops on
+       their clock and a scan chain (specification, section 8.5; flow/spares.tcl).
+     - check-floorplan's spare checks on the R15 placements, and its bad case
+       tests/cases/floorplan_bad/cpr_lane_group_spares; runs/r15_spares.rst
+     - passes (R15: 41, 36 and 13 clusters, 1.66, 1.55 and 1.43% of the cell area)
+   * - R4-2
+     - moderate
+     - The top's clk insertion at SS was 303.4 to 353.3 ps in R14, about half the period, and
+       rose 25 to 33 ps with no stated cause. The chip times the block's ports against its own
+       clock, so a long trunk costs OCV at those crossings.
+     - Cause found: the tree builder balances the top to the partitions' views, and the loop
+       partition's new views and a four-level trunk added the rise. The floorplan allows about
+       300 ps (specification, section 9.1). Three changes of the top's tree were tried; none held
+       on both R14's and R15's layouts, and the top keeps its tree. A trunk built by the flow is
+       left for a later release.
+     - runs/r16_clock_insertion.rst, and the insertion of every level in the integration notes
+     - open (R15: 307.1 to 351.6 ps at SS, against about 300 ps)
+   * - R4-3
+     - minor
+     - Lane group 0's clk registers stood 18.4 ps after the top's at SS in R14, where the other
+       lane groups lay within 4.8 ps.
+     - Cause found: its leaf was driven by a BUFx8 on a 131 um branch, too late for any leaf
+       size. R15's tree no longer has that branch, and sizing such drivers changed nothing on it.
+     - skew-check on the R15 layouts, runs/r16_clock_insertion.rst
+     - passes (R15: lane groups +6.0 to +12.1 ps on clk at SS, lane group 0 +8.8 ps)
+   * - R4-4
+     - minor
+     - Port budgets counted from per-corner reference registers in the loop partition only, and
+       the repairs chose those registers before any wire was estimated.
+     - References by corner at every level, chosen again on the estimated wires, SRAM clock pins
+       left out as sign-off leaves out blocks; the lane group's repairs ahead of detailed
+       routing keep 15 ps in hand on its ports (flow/open.tcl).
+     - each level's final timing against its sign-off slack, runs/r15_spares.rst
+     - passes (R15 sign-off and flow final timing: lane group +4.56 / +4.30 and +4.35 / +4.29 ps, loop partition +3.92 / +9.60 and +4.06 / +9.62 ps, top +38.80 / +1.71 and +38.58 / +1.65 ps)
+   * - R4-5
+     - minor
+     - The loop partition's own IR drop rose from 0.35 to 0.55% (VDD) in R14 with no stated
+       cause.
+     - Cause found: three clock buffers of 61 uW on one rail piece mid-way between M5 straps, in
+       a tree with fewer, larger drivers. No change, since the drop lies inside the 1.5% share.
+     - the R14 drop map, runs/r15_spares.rst
+     - passes (R15: 0.36% VDD and 0.43% VSS, 1.5% share)
+   * - R4-6
+     - minor
+     - The notes did not say what the sign-off command leaves out on this kit: DRC on a sample of
+       windows, no antenna rules, LVS without device extraction, one set of RC rules, no glitch
+       power, typical-only SRAM views, compare points left to random cycles, and the surviving
+       mutants' arguments.
+     - The integration notes and the README state them per level, with the counts of R15 and
+       the extra DRC draws made at the release.
+     - doc/integration.rst, section 11
+     - passes
 
 2. Status
 =========

@@ -758,6 +758,34 @@ little wire may lie between the top's driver and the partition's first buffer: e
 partition's clock pins stand over the root buffers of its trees, and the top's leaf buffer
 for each partition clock pin stands by that pin, just outside the partition (R14).
 
+The insertion that the floorplan needs follows from the distances and a repeater stage. On
+the clock trunk (M6 and M7 at double spacing, about 14 ohm/um and 0.08 fF/um extracted) a
+BUFx16f driving 100 um into the next takes 34.5 ps at SS, and 150 um takes 47.8 ps with 43 ps
+of slew at the next input, so repeaters stand 100 to 150 um apart at about 0.33 ps/um under
+the 50 ps slew limit. A level's registers must all arrive with its latest partition, so its
+insertion is the trunk to the farthest partition pin plus that partition's own tree, or the
+trunk and the local tree to its farthest register where it has no partition. The figures
+below are for SS, rising edge, and the levels' measured trees are given in the integration
+notes.
+
+=================  ==================================  ===================  =============
+Level              Longest reach                       Stages               Insertion
+=================  ==================================  ===================  =============
+cpr_lane_group     pin to the far corner, about        root, 4 levels and   about 185 ps
+                   160 um; 6,169 registers in leaves   the leaves
+                   of 30
+cpr_loop           pin to the east end, about 200 um;  root, 1 repeater, 4  about 205 ps
+                   6,229 registers                     levels, leaves
+cpr_top            port to the south lane group pins,  2 or 3 repeaters     110 to 120 ps
+                   297 um of route                     and the leaf         at the pins
+cpr_top registers  the pins and a lane group's tree                         about 300 ps
+=================  ==================================  ===================  =============
+
+The top's own registers could be reached in about 200 ps. They are delayed to the lane
+groups' 110 to 120 ps plus 185 ps, so about 300 ps is the least that the floorplan allows at
+the top. The tree builder reaches the partition pins in four buffer levels and has stood 13
+to 35 ps over this on the mean (runs/r16_clock_insertion.rst).
+
 9.2 Corners and top budgets
 ---------------------------
 
