@@ -18,15 +18,15 @@ resets and scan come in on the north edge. The ports and their behaviour are giv
 interface document (doc/interface.rst). The block exists in two revisions, the base and the
 rounding change (section 6).
 
-The layout figures below are read from the routed layouts of run R14: the lane group of R09,
-unchanged, and the loop partition and the top as R14 rebuilt them (build/flow/LEVEL/final.def
-and LEVEL.lef, with LEVEL one of the three level names; runs/r09_closure.rst,
-runs/r12_control_region.rst, runs/r14_pins_and_budgets.rst). Each row that gives a sign-off
-figure names its run.
+Every level carries clusters of spare cells, so that a later change of the loop can be made in
+metal and vias alone (section 7).
 
-Release 1.1 is commit 7651e1d. Its ``make signoff`` from a clean checkout (R14,
-runs/r14_pins_and_budgets.rst) built these layouts and gave SIGNOFF PASS at every level of
-both revisions; the items of section 8 stay open.
+Release 1.2 is commit 71410ab. The layout figures below are read from the routed layouts of
+run R15, which ``make signoff`` built from a clean checkout of commit 71410ab
+(build/flow/LEVEL/final.def and LEVEL.lef, with LEVEL one of the three level names;
+runs/r15_spares.rst). The sign-off command's whole runs of R15 gave SIGNOFF PASS at every level
+of both revisions. The items of section 9 stay open. Each row that gives a sign-off figure
+names its run. Release 1.1 (commit 7651e1d, run R14) is the last release without spare cells.
 
 2. Outline and pins
 ===================
@@ -35,8 +35,8 @@ both revisions; the items of section 8 stay open.
 -----------
 
 The outlines of the three levels and the places of the partitions in the top are given
-below (R14, DEF ``DIEAREA`` and the top's ``COMPONENTS``; unchanged since R12). Positions are the lower-left
-corners of the placed instances in top coordinates.
+below (R15, DEF ``DIEAREA`` and the top's ``COMPONENTS``, unchanged since R12). Positions are
+the lower-left corners of the placed instances in top coordinates.
 
 ================  ===================  ==========  ====================  ===========
 Level, instance   Outline (um)         Area (um2)  Origin in top (um)    Orientation
@@ -58,10 +58,12 @@ routes over the block. The top's abstract (cpr_top.lef, section 9) has the same 
 2.2 Pins
 --------
 
-The pins were counted from each level's R14 DEF (the same counts as R08; R12 moved the
+The pins were counted from each level's R14 DEF (the same counts as R08). R12 moved the
 ``grant_`` pins to the north-west corner, and R14 the loop partition's clocks, resets and ring
-pins to x = 158.8 to 161.3 um of its north edge, over its clock trees' root buffers). Every pin shape was moved to its placed
-location, assigned to the die edge that it touches and counted by its layer. The supply pins
+pins to x = 158.8 to 161.3 um of its north edge, over its clock trees' root buffers. R15 moved
+no pin, and the ``PINS`` sections of its three DEFs are those of R14.
+Every pin shape was moved to its placed location, assigned to the die edge that it touches and
+counted by its layer. The supply pins
 are counted apart (section 3). The LEF of each partition lists the same number of pins as
 its DEF (699 and 1,607). The pins of the top are listed below.
 
@@ -105,8 +107,8 @@ cpr_loop          south  M5     774    groups 2 and 3
 
 The supply pins of the top are its vertical M7 straps, which run over the whole height of
 the die. The chip connects its own grid to every strap of each net from M8 or above. The
-straps of every level, read from the R09 DEF and from the top's grid settings
-(flow/settings/cpr_top.tcl, ``GRID_STRAPS``), are given below.
+straps of every level, read from the R15 DEFs (unchanged since R14) and from the top's grid
+settings (flow/settings/cpr_top.tcl, ``GRID_STRAPS``), are given below.
 
 ================  =====  ==========  ==========  ===========  =====================================
 Level             Layer  Direction   Width (um)  Pitch (um)   Straps and position
@@ -134,16 +136,16 @@ out as 1.5% to the top and 1.5% to each partition (signoff/LEVEL.limits.toml,
 ``ir_drop_pct``). The sign-off analysis of a level takes its own supply pins as ideal
 sources, so the drop of the chip's grid down to the top's M7 straps is not part of the 3%.
 The analysis counts 2 mW for each SRAM and feeds each partition's current into the middle of
-each of its supply pins at the top. The shares and the figures of the whole runs of R14 are
+each of its supply pins at the top. The shares and the figures of the whole runs of R15 are
 given below.
 
 ================  =========  ============  ============
-Level             Limit      VDD, R14      VSS, R14
+Level             Limit      VDD, R15      VSS, R15
 ================  =========  ============  ============
-cpr_top           1.5%       0.990%        0.999%
-cpr_lane_group    1.5%       0.282%        0.285%
-cpr_loop          1.5%       0.545%        0.418%
-sum               3.0%       1.817%        1.701%
+cpr_top           1.5%       0.998%        1.006%
+cpr_lane_group    1.5%       0.262%        0.304%
+cpr_loop          1.5%       0.362%        0.434%
+sum               3.0%       1.622%        1.744%
 ================  =========  ============  ============
 
 4. Clocks and resets
@@ -174,29 +176,43 @@ its periods (section 4.3).
 4.2 Insertion delay
 -------------------
 
-The insertion delay from the top's clock pins to its registers, rising edge at 0 ps input
-transition, is given below. It is read from the top's Liberty views of the R14 layout
-(``min_clock_tree_path`` and ``max_clock_tree_path`` of cpr_top_ss.lib, cpr_top_tt.lib and
-cpr_top_ff.lib, written by ``make handoff``). The rounding change's top views give the same
-figures to 0.1 ps.
+Each level is timed from its own clock pins, and its insertion delay from those pins to its
+registers is given below. The figures are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs (rising edge at 0 ps input transition, the first entry of each
+table) of the clk and ring_clk pins in the levels' Liberty views of the R15 layouts
+(build/flow/LEVEL/LEVEL_ss.lib, LEVEL_tt.lib and LEVEL_ff.lib, which ``make handoff`` gathers,
+section 10). The rounding change's loop partition views (build/eco/flow/cpr_loop/) give the
+same figures to within 0.2 ps.
 
-==========  ===================  ===================  ===================
-Clock       SS (ps)              TT (ps)              FF (ps)
-==========  ===================  ===================  ===================
-clk         303.4 to 353.3       230.0 to 269.0       186.8 to 221.7
-ring_clk    201.9 to 233.6       153.3 to 180.2       125.5 to 149.8
-==========  ===================  ===================  ===================
+================  ==========  ===================  ===================  ===================
+Level             Clock       SS (ps)              TT (ps)              FF (ps)
+================  ==========  ===================  ===================  ===================
+cpr_lane_group    clk         167.5 to 191.8       126.0 to 143.6       100.5 to 117.6
+cpr_lane_group    ring_clk    68.7 to 75.1         53.6 to 58.7         44.8 to 49.3
+cpr_loop          clk         170.8 to 193.5       127.6 to 145.8       103.3 to 119.1
+cpr_loop          ring_clk    41.1 to 44.9         31.2 to 34.1         25.6 to 28.0
+cpr_top           clk         307.1 to 351.6       229.2 to 265.7       184.9 to 218.8
+cpr_top           ring_clk    206.0 to 231.8       156.1 to 177.0       128.2 to 146.2
+================  ==========  ===================  ===================  ===================
 
 The top balances the partitions' insertion delays against its own registers: after the
 tree is built, each partition's clock leaf is sized so that the pin's arrival plus the
 partition's own insertion meets the top's register mean. The leaf that drives each
 partition's clock pin stands by that pin, so that the partition's view, which times its clock
-from the pin, holds in the flat design. In the flat timing of the R14 layouts
-(``make skew-check``) the partitions' mean clock arrival at SS lies -5.3 to +18.4 ps from the
-top's registers on clk (loop partition +3.0 ps, lane group 0 +18.4 ps) and -0.3 to +16.7 ps
-on ring_clk, against a 25 ps balance limit; every level's insertion lies inside its timing
-view, and every crossing between the levels meets its skew bound at SS and FF in both modes
-(runs/r14_pins_and_budgets.rst, runs/reports/flat_skew.txt).
+from the pin, holds in the flat design. In the flat timing of the R15 layouts (``make skew-check``) the
+partitions' mean clock arrival at SS lies -6.5 to +12.1 ps from the top's registers on clk
+(loop partition -6.5 ps, lane groups +6.0 to +12.1 ps, lane group 0 +8.8 ps) and -3.2 to
++12.3 ps on ring_clk, against a 25 ps balance limit. Every level's insertion lies inside its
+timing view, and every crossing between the levels meets its skew bound at SS and FF in both
+modes (runs/r15_spares.rst, runs/reports/flat_skew.txt).
+
+The top's clk insertion stands above the about 300 ps at SS that the floorplan allows
+(specification, section 9.1). In R15 its view gives 307.1 to 351.6 ps at SS, so the middle of
+that range lies about 29 ps above it. The far lane group pins need 110 to 120 ps of trunk and a
+lane group's own tree adds about 185 ps, but the tree builder reaches the partition pins through
+four buffer levels where the floorplan needs two or three, and it delays the top's registers to
+the latest partition. No setting of the tree builder that was tried held on both R14's and
+R15's layouts, so the top keeps its tree (runs/r16_clock_insertion.rst).
 
 4.3 Resets
 ----------
@@ -275,8 +291,8 @@ LOOP_CTRL after a ring reset    kept                                  kept, bit 
 Sources                         rtl/, model/, tb/, tests/cases/       the base with eco/rtl.patch,
                                                                       model.patch, tb.patch and
                                                                       cases.patch (``make eco-src``)
-Layout                          R14 routed databases                  the base with the scripted ECO stage
-                                                                      eco/rounding.tcl on the loop
+Layout                          R15 routed databases, with the        the base with the scripted ECO stage
+                                spare cells of section 7              eco/rounding.tcl on the loop
                                                                       partition: 121 cells added, none
                                                                       moved or resized; the lane group
                                                                       and the top's own layout unchanged
@@ -298,18 +314,104 @@ next load, so a burst in flight always keeps the rounding of its own load.
 ---------------------------------
 
 The rounding change exists as the four patches of eco/, as the bench of the patched RTL
-(``make eco-bench``), and on the layout (``make eco-layout``): the scripted stage
-eco/rounding.tcl adds 121 cells to the routed loop partition of the base revision beside the
-loop control register and the rounding registers, joins the new flops to existing clock
-leaves and to an existing scan chain, and routes them incrementally. ``make eco-equiv``
+(``make eco-bench``), and on the layout (``make eco-layout``). The scripted stage
+eco/rounding.tcl adds 121 cells of its own to the routed loop partition of the base
+revision beside the loop control register and the rounding registers, joins the new flops to
+existing clock leaves and to an existing scan chain, and routes them incrementally. It leaves
+the spare cells in place, so the revision carries the spares of section 7 as well. ``make eco-equiv``
 proves the routed netlist equal to the patched RTL, and ``make eco-scan-shift`` shifts a
 pattern through every chain of the revised partition. The sign-off figures of both revisions
-are in the README (targets and results), and the whole runs in
-runs/r14_pins_and_budgets.rst. The revision's clock pins, pins, pin order, outline, clock tree and the
-placement of every base cell are those of the base (``[frozen]`` in
-signoff/cpr_loop_eco.toml), so the chip's floorplan and grid take either revision unchanged.
+are in the README (targets and results), and the whole runs of R15 in runs/r15_spares.rst.
+The revision's clock pins, pins, pin order, outline, clock tree and the placement of every
+base cell are those of the base (``[frozen]`` in signoff/cpr_loop_eco.toml), so the chip's
+floorplan and grid take either revision unchanged. In R15 the frozen check of the revision's
+whole runs passed every item: 7 of 7 at the loop partition, where one clock-tree change is
+allowed and none was found, and 29 of 29 at the lane group and at the top.
 
-7. Known limits
+7. Spare cells
+==============
+
+7.1 Clusters
+------------
+
+Changes to the loop are approved only after a field trial, so they will arrive when masks
+already exist. Every level therefore carries clusters of spare cells, and such a change of the
+loop partition can be made in metal and vias alone (specification, section 8.5). A cluster
+holds 29 spare cells and the four TIELOx1 cells that tie their inputs low, 33 cells in all.
+Its cells are numbered as given below.
+
+=========  ==============  ===============================================
+Cell no.   Cell            Use
+=========  ==============  ===============================================
+0, 1       SDFHx1          register bit, on a scan chain
+2 to 5     AO22x1          multiplexer bit, AND2, AND-OR
+6 to 9     NAND2xp5        two-input logic
+10 to 13   NOR2xp67        two-input logic
+14, 15     AOI21xp5        AND-OR, inverted
+16, 17     OAI21xp5        OR-AND, inverted
+18, 19     AOI22xp5        inverted multiplexer bit
+20         XOR2xp5         parity, compare, toggle
+21 to 24   INVx2           inversion, select of an AO22 multiplexer
+25, 26     BUFx2, BUFx4    two drives, for a long net or a repair
+27, 28     TIEHIx1,        constant for a changed input
+           TIELOx1
+=========  ==============  ===============================================
+
+The cells are named ``spare_REGION_N_K``, where REGION is the region of the cluster, N the
+cluster's number in that region from 0, and K the cell number above. The ties are
+``spare_REGION_N_tieT`` with T from 0 to 3, and each drives the net ``spare_REGION_N_lowT``,
+because the sign-off command's netlist reader refuses a net and a cell of one name. Each
+level's spares are in its own netlist and layout, so the partitions' spares lie inside the
+partition instances of the top.
+
+7.2 Spares of each level
+------------------------
+
+Clusters stand on a grid over each level's core (region ``grid``), and more of them stand among
+the registers of the logic that a loop change touches. Those regions are found by register
+name: ``ring`` (``u_ring_node``), ``filter`` (``u_filter``), ``config`` (``u_config`` and
+``u_regs``), ``burst`` (``u_burst``), and at the top ``control`` (``u_scheduler``,
+``u_registers``, ``u_pilot_gen`` and ``u_reset``). The spares of each level in R15 are given
+below, as the spare stage placed them (build/flow/LEVEL/reports/spares.txt) and as they stand in
+the final DEF.
+
+================  ========  ===========================  ======  ===========  ==========  ======
+Level             Clusters  Regions                      Cells   Spare flops  Area (um2)  Share
+================  ========  ===========================  ======  ===========  ==========  ======
+cpr_lane_group    41        grid 40, ring 1              1,353   80 clk,      127.3       1.66% 
+                                                                 2 ring_clk
+cpr_loop          36        grid 26, filter 3, config    1,188   68 clk,      111.8       1.55% 
+                            3, burst 2, ring 2                   4 ring_clk
+cpr_top           13        grid 8, ring 2, control 3    429     22 clk,      40.4        1.43% 
+                                                                 4 ring_clk
+================  ========  ===========================  ======  ===========  ==========  ======
+
+The cells are counted with their ties, and the share is the spares' area over the level's
+cell area at placement (the floorplan check, scripts/check_floorplan.py, which holds it
+between 1% and 2%). Each of the four lane groups carries the lane group's 41 clusters, so the block
+holds 213 clusters and 7,029 cells, of which 164 clusters stand in the lane groups, 36 in the
+loop partition and 13 in the top's own area.
+
+7.3 Connections
+---------------
+
+Every input of a spare gate, and the D pin of each spare flop, is tied low by one of its own
+cluster's TIELOx1 cells, at most 16 inputs to a tie. The gates' outputs are left open. The
+gates and the ties are kept from the repair stages, so each stands as placed and is neither
+sized nor buffered.
+
+A spare flop's clock pin is on the clock net of its domain (``ring_clk`` in the ring clusters,
+``clk`` in all others), and the tree builder buffers and balances it with the level's other
+registers of that clock. Its SE pin is on ``scan_en``, and it sits in a scan chain of its
+clock, where its output drives the next scan input. In function mode it holds 0. A flop that a
+later change takes up therefore needs no new clock or scan wiring and is already testable.
+
+A metal-only change of the loop partition cuts each input that it needs from its tie and joins
+it to its new net, and it takes output nets from the spares' open outputs. The rounding change
+of section 6 was not made that way. Its scripted stage adds cells of its own and leaves every
+spare in place (section 6.3).
+
+8. Known limits
 ===============
 
 The carrier offset range is stated in the specification (section 6.9). All four lanes of a
@@ -329,24 +431,25 @@ DR-5) the taps converge but the symbol error rate in the second half of the burs
 and 0.405 (signoff/pending). Both SRAM views are typical only, so every SRAM timing and power
 figure is an estimate.
 
-8. Open items
+9. Open items
 =============
 
-Every level of both revisions is signed off (R14). The items below stay open: they are the
+Every level of both revisions is signed off (R15). The items below stay open: they are the
 rows of signoff/pending, the project's own algorithm checks at carrier offsets outside the
-range that the block tracks (section 7), which is also what finding DR-5 of the design review
-leaves open; every other finding passes (doc/design_review.rst).
+range that the block tracks (section 8), which is also what finding DR-5 of the design review
+leaves open. Finding R4-2, the top's clk insertion (section 4.2), also stays open, and every
+other finding passes (doc/design_review.rst).
 
 ==========================================  ==================================================
 Item                                        Figure and state
 ==========================================  ==================================================
 algorithm_dr_5_symbol_errors_at_0_5_ghz     SER 0.019 in the second half of the burst (known
-                                            limit, section 7)
+                                            limit, section 8)
 algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the burst
 ==========================================  ==================================================
 
-9. Hand-off files
-=================
+10. Hand-off files
+==================
 
 ``make handoff`` gathers the files of each revision and level into
 build/handoff/REVISION/LEVEL/ (REVISION ``base`` or ``eco``) and ends with a SHA256SUMS file
@@ -375,3 +478,277 @@ are the base ones. Its top keeps the base top's netlist, wires and parasitics; i
 in the revised loop partition, and its timing views are written again over the revised
 loop partition's views. The timing views are written from constraints without the ports'
 driving cells, so each arc counts only the level's own delay.
+
+11. Sign-off scope
+==================
+
+11.1 Checks and their reach
+---------------------------
+
+Every level of both revisions passed each sign-off check that applies to it in R15. On ASAP7
+several of those checks are narrower than their names, because the kit has no DRC, LVS or
+antenna deck and only one set of extraction rules. What the R15 whole runs checked and what
+they left out is listed below, read from each run's report (build/signoff/LEVEL/report.json)
+and the notes of its log. The ECO revision's runs check the same, and also hold each level to
+its base layout (``[frozen]``). Their figures are given where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Check
+     - Checked in R15
+     - Left out
+   * - DRC
+     - The flow's deck on windows of 10 um: 36 of 133 in the lane group, 37 of 185 in
+       the loop partition and 177 of 882 at the top (section 11.2). The GDS is first held to
+       the database, cell by cell and wire by wire.
+     - The other windows. Markers of the rules that stock ASAP7 blocks break too are counted
+       and not judged (12,828 markers in 9 rules, 17,635 in 11, 17,651 in the ECO loop
+       partition, and 74,096 in 15, 74,099 in the ECO top). The SRAMs have no layout and enter
+       as their LEF pins.
+   * - LVS
+     - Each cell's layout held to its library's, the metal and vias of the GDS traced to every
+       pin with the supplies, each n-well traced to a tap and every port label found.
+     - No device is extracted, since the kit has no LVS deck. At the top the partitions are
+       traced to their pins and not checked inside. The SRAMs are their LEF pins.
+   * - Antenna
+     - Not applicable, because the kit has no antenna rules.
+     - Antenna ratios of every net at every level.
+   * - Corners and slack
+     - SS with maximum RC and FF with minimum RC in both modes, TT for power and clock slew,
+       5% derates and 10% on the SRAMs.
+     - The kit has one set of RC rules, so the slow and the fast corner carry the same
+       extraction (64.87 pF of wire at both in the lane group, 79.06 pF in the loop partition
+       and 71.63 pF at the top). The SRAM paths are timed from typical views only and are
+       estimates. The top is timed through the partitions' Liberty views, not flat, which the
+       project's flat timing covers.
+   * - Power and IR drop
+     - The workload run on the final netlist with extracted parasitics at TT, with every pin
+       annotated, and the static drop at that power fed from the level's own supply pins.
+     - Glitch power, because the activity comes from a simulation without cell delays. SRAM
+       power beyond the 2 mW that the limits add for each SRAM. Current density and dynamic
+       drop.
+   * - Equivalence
+     - The final netlist proved equal to the synthesized one at every point, and compared
+       with the RTL (section 11.3).
+     - Only the functional mode (``scan_en`` at 0) is compared, and the scan outputs are not,
+       which the project's scan shift covers. The RTL comparison leaves 3,115 points of the
+       lane group and 2,207 of the loop partition to random cycles.
+   * - Crossings
+     - Each listed crossing has the structure of its scheme in the netlist.
+     - Gray coding, pulse widths and data stability, which the bench covers. At the top, the
+       crossings inside the partitions, which their own runs check.
+   * - Routing
+     - The router's checker with the technology LEF's rules, opens, shorts and the top layers.
+     - Nets with a non-default rule are held to the LEF's spacing, not to that rule's.
+   * - Function
+     - Twelve bench runs on the RTL, on the synthesized and the final netlist from three random
+       starts and from all ones, line and branch coverage, and 50 drawn mutants.
+     - The partitions are tested through the top's bench and not at their own ports. Nine
+       mutants survive (section 11.4). The spare cells are outside every bench run, since no
+       output of theirs reaches a port in function mode.
+
+What differs from level to level is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Reach of its R15 run
+   * - cpr_lane_group
+     - No macro. Tested as the four instances of the top's bench. DRC on 36 of 133 windows,
+       3,115 RTL points on random cycles, five surviving mutants. The ECO run reads the base
+       GDS with the ECO DEF, keeps 29 of 29 frozen items and changes no cell, and gives the
+       same figures.
+   * - cpr_loop
+     - The four SRAMs are black boxes in DRC and LVS, are timed from typical views and count
+       2 mW each in power and IR drop. The unread beat flags and quadrant tags of groups 1 to
+       3 (15 input bits) are listed. DRC on 37 of 185 windows, 2,207 RTL points on
+       random cycles, two surviving mutants. The ECO run adds 121 cells, keeps 7 of 7 frozen
+       items (one clock-tree change allowed, none made), leaves 2,205 points to random cycles
+       and counts 17,651 stock DRC markers.
+   * - cpr_top
+     - Timed through the partitions' Liberty views, not flat. LVS traces the partitions to their
+       pins only, crossings inside them are not searched, and their power is taken from their
+       own runs. ``rst_n`` and ``ring_rst_n`` are timed by their maximum delays alone. DRC on
+       177 of 882 windows, 75 of them on the partitions' layouts. Every RTL point proved, with
+       the partitions compared at their pins. Two surviving mutants. The ECO run keeps 29 of 29
+       frozen items and changes no cell.
+
+11.2 DRC windows
+----------------
+
+The kit has no sign-off DRC deck, so the sign-off command runs the flow's deck on square
+windows of 10 um, each cut from the GDS with the shapes around it. On a die of more than 36
+windows it checks 36 of them or a fifth, whichever is more (``signoff help decks``). The draw
+favours windows that hold more signal wire (the command's source,
+/opt/signoff/signoff/asap7.py), so R15's windows are not R14's. The draws of R15 are given
+below. The check time runs from the first window's start to the last window's end, with four
+windows at a time.
+
+================  ====================  ===========  =======  ======  ===========
+Level             Die (um)              Windows      Checked  Share   Check, R15
+================  ====================  ===========  =======  ======  ===========
+cpr_lane_group    188.784 x 62.640      19 x 7       36       27%     31.1 min
+cpr_loop          363.312 x 43.200      37 x 5       37       20%     31.5 min
+cpr_top           410.400 x 205.200     42 x 21      177      20%     44.1 min
+================  ====================  ===========  =======  ======  ===========
+
+Each ECO run drew the same windows as its base run, which was confirmed by comparing the places
+of the window files. With two whole runs side by side in R15 and the extra draws below beside
+them, a window took 204 s on average in the lane group's run, 201 s in the loop partition's and
+59 s in the top's. The top's GDS holds the partitions' layouts, and 75 of its windows fall on
+them (52 on the lane groups and 23 on the loop partition, each window taken by its centre).
+Counted together with those, R15 checked 53% of the lane group's area (27% in its own run, the
+windows on all four copies counted), 28% of the loop partition's (20%) and 45% of the top's own
+area outside the partitions.
+
+No key of signoff/LEVEL.toml sets the number of windows or chooses them. The settings list
+(``signoff help settings``) has none, and the number follows the rule above. The option
+``--seed N`` of ``signoff run`` draws other windows, and other mutants, for a review. A review
+of the lane group's deck on another draw is
+
+::
+
+   signoff run signoff/cpr_lane_group.toml --only drc --seed 1 -j 4 \
+     --out build/signoff/cpr_lane_group.drc_seed1
+
+The verdict of any ``--only`` run is SIGNOFF PARTIAL. Such draws were run on the R15 layouts
+beside the whole runs, two of each partition (seeds 1 and 2, two windows at a time) and one of
+the top (seed 1, three windows at a time). Every drc check of those draws passed with 0
+violations. The draws are given below. A new window is one that neither the whole run nor an
+earlier draw had checked.
+
+================  ====  =======  ===  ==================  ========
+Level             Seed  Windows  New  Stock markers       Check
+================  ====  =======  ===  ==================  ========
+cpr_lane_group    1     36       29   12,723 in 9 rules   18.8 min
+cpr_lane_group    2     36       18   12,464 in 9 rules   19.0 min
+cpr_loop          1     37       24   16,456 in 11 rules  18.8 min
+cpr_loop          2     37       19   16,590 in 11 rules  18.9 min
+cpr_top           1     177      101  72,721 in 15 rules  49.7 min
+================  ====  =======  ===  ==================  ========
+
+With the whole runs' windows, 83 of the lane group's 133 windows, 80 of the loop partition's
+185 and 278 of the top's 882 have now been checked. The command has no way to ask for every
+window, so full coverage takes repeated draws, each at the cost of one such run.
+
+11.3 Equivalence with the RTL
+-----------------------------
+
+The rtl check compares the final netlist with the RTL point by point (outputs, each
+register's next state, clock and reset, and the macros' inputs). Where its proof does not
+close, the points rest on 64 random runs of 20,000 cycles. The R15 figures are given below.
+
+================  ========  ========  ========  ==================================================
+Level             Points    Proved    Random    Points left to random runs
+================  ========  ========  ========  ==================================================
+cpr_lane_group    18,900    15,785    3,115     the lanes' product and sum registers in the
+                                                gradient (1,244), butterfly (1,185) and
+                                                de-rotation (460), and the group sums (226)
+cpr_loop          19,494    17,287    2,207     tap rotation registers (2,176), group phase sine
+                                                and cosine (30), one bit of ``u_regs.rdata_q``
+cpr_loop, ECO     19,497    17,292    2,205     as the base, with 28 in the group phase
+cpr_top           13,016    13,016    0         the partitions' inputs compared at their pins
+================  ========  ========  ========  ==================================================
+
+The random runs found no difference at any level. The equiv check, final against synthesized
+netlist, proved every point at every level. The ECO lane group and top keep the base netlists
+and give the base figures.
+
+The project's own proof (tools/equiv.mk, ``make equiv``; tools/eco.mk, ``make eco-equiv`` for
+the ECO loop partition) compares each level's routed netlist with the RTL as a whole, with
+registers free rather than paired by name. In R15 its checker accepted a complete proof at all three levels, in the clean run, and
+for the ECO loop partition in the landing checks of commit 71410ab, so it also covers the
+points that the rtl check left to random runs. Like the sign-off command, it holds
+``scan_en`` at 0 and leaves the scan outputs out. It treats the partitions at the top (five
+instances) and the SRAMs of the loop partition (four) as boxes compared at their pins, does not
+look for glitches on clocks and resets, and lets the RTL start in whatever state matches. Scan
+is covered by the scan shift of every chain, and the control outputs after a reset from an
+unknown state by the four-state simulation.
+
+11.4 Surviving mutants
+----------------------
+
+The mutants check draws 30 mutants over all modules and 20 more in control logic, and the
+bench must catch 26 and 14 of them. The counts of R15 are given below. The ECO runs left the
+same survivors, at the same lines of the patched sources.
+
+================  ======================  ======================  =================================
+Level             All modules             Control logic           Survivors
+================  ======================  ======================  =================================
+cpr_lane_group    27 of 30 (2 replaced    18 of 20                0, 11, 28 (all), 93, 97 (control)
+                  as equivalent)
+cpr_loop          29 of 30 (3 replaced)   19 of 20                28 (all), 98 (control)
+cpr_top           29 of 30 (1 replaced)   19 of 20 (1 replaced)   8 (all), 105 (control)
+================  ======================  ======================  =================================
+
+The lane group meets the all-modules bar with one mutant to spare. Each survivor is listed below with its place in the RTL (base line numbers,
+unchanged in the ECO sources) and its change.
+
+================  ====  ==============================  ==================================================
+Level             No.   Place                           Change
+================  ====  ==============================  ==================================================
+cpr_lane_group    0     rtl/cpr_lane_group.sv:139       ``quad_0_q`` resets to 1 instead of 0
+cpr_lane_group    11    rtl/cpr_lane_group.sv:234       ``quad_3_q`` resets to 1 instead of 0
+cpr_lane_group    28    rtl/cpr_ring_node.sv:218        ``out_frame_q`` loses its ring reset
+cpr_lane_group    93    rtl/cpr_lane_regs.sv:53         ``error_q`` loads in every cycle without a
+                                                        request and holds in the request cycle
+cpr_lane_group    97    rtl/cpr_lane_group.sv:233       ``grad_valid_q`` stuck at 1
+cpr_loop          28    rtl/cpr_loop_nco.sv:45          ``freq_next`` takes ``freq + Iterm`` in every
+                                                        cycle outside a load, not only in the update
+                                                        window
+cpr_loop          98    rtl/cpr_loop_unwrap.sv:46       ``candidate_q`` is not cleared at a burst load
+cpr_top           8     rtl/cpr_loop_filter.sv:63       bit 3 of the positive P rounding constant stuck
+                                                        at 0
+cpr_top           105   rtl/cpr_ring_node.sv:81         ``u_lane_group_3``'s node starts a packet in any
+                                                        state, not only in ``NODE_IDLE``
+================  ====  ==============================  ==================================================
+
+The RTL is that of R14 and of the RTL freeze, and each survivor's argument, from
+runs/r07_signoff.rst (section 5) and runs/r05_mutants.rst, was checked against it again for
+this release and holds. None of them can change a port of the top while the chip keeps the
+interface's rules, and the bench sees only the top's ports, so no test was added. Lane group
+0, 11 and 97 are real changes at the lane group's own ports that the loop partition does not
+read. Lane group 28 and top 105 rest on two rules of the interface that the chip must keep:
+``ring_rst_n`` low for at least 5 ``ring_clk`` periods (section 7.3 of the interface document)
+and one ring packet outstanding (section 5.1).
+
+- Lane group 0 and 11. After a core reset the wrong tag reaches ``grad_quad`` for one cycle, in
+  the pipeline slot whose beat flags the same reset cleared. The loop partition reads group 0's
+  tag only in the unwrap, which acts on pilot beats alone, and it does not read the tags of
+  groups 1 to 3.
+- Lane group 28. During a ring reset a lane group node that was sending or forwarding a
+  packet can still pass a frame byte, and the next node, whose framing is held in reset, passes
+  it on. Such a byte moves one node a cycle and reaches the loop partition's node, the last on
+  the ring, within four cycles of the reset's start. That node's output register is still
+  held in reset (the internal ring reset lasts at least 7 periods), so ``ring_out_frame`` stays
+  0. The bit that a stray byte can leave in a node (the write bit) is taken again from the next
+  packet's first byte.
+- Lane group 93. ``error_q`` takes the address decode of the cycle before the request instead
+  of the request cycle. The ring node's address register is written at least five ``ring_clk``
+  periods before the request edge reaches ``clk``, and it changes only when the node takes a
+  new packet, which it does only when idle, so both cycles decode the same address.
+- Lane group 97. The loop partition reads only group 0's ``grad_valid``, and uses it only to
+  force the sums and the P, I and LMS terms to zero on beats that are not valid. Such a beat
+  has no active lane (the top's lane mask is 0 on it, and each lane gates its products by its
+  mask), so its sums are already zero, and a zero sum gives zero terms for every shift, since
+  each rounding constant lies below 2 to the power of its shift.
+- Loop 28. ``Iterm`` is forced to zero on beats that are not valid, and the gap rule keeps every
+  valid beat inside its burst's update window (tB-6 to tA+8). The only other nonzero term is
+  the one still held in cycle 8 when a core reset cuts a burst. That burst is dropped without
+  write-back, the next load sets F again, and inactive lanes output 0, so no port shows it.
+- Loop 98. Both designs clear the counter at load, so the stale candidate matters only at the
+  first consistent pilot beat. If that beat's quadrant equals the stale candidate, the mutant
+  counts a repeat where the design takes a new candidate, and both end with the same candidate
+  and the counter at 1. No correction can come before the counter reaches 7.
+- Top 8. The positive constant has bit 3 set only for sp = 4 (2^(sp-1)), and every PE that the
+  loop partition sees is a multiple of 16, since each lane group sends its phase-error sum
+  shifted left by 4 (``grad_pe_q`` in cpr_lane_reduce.sv). (16k + 8) >>> 4 and 16k >>> 4 are
+  both k. With the ECO's rounding toward zero the positive constant is 0. The sign-off
+  command's proof left this mutant undecided.
+- Top 105. The change shows only when a packet's first byte reaches ``u_lane_group_3``'s node
+  while it serves or answers a request. The master keeps one packet outstanding, so no other
+  packet is on the ring then.

@@ -421,6 +421,96 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - 0 (cpr_top)
      - 
      - r14_pins_and_budgets.rst
+   * - R15
+     - cpr_lane_group
+     - routed, spare cells, references by corner (R15-1)
+     - -7.70
+     - -88.06
+     - +6.40
+     - 
+     - 0
+     - 
+     - r15_spares.rst
+   * - R15
+     - cpr_lane_group
+     - routed, references chosen on the wires (R15-2; ECO stage)
+     - -13.27
+     - -106.21
+     - 
+     - 
+     - 
+     - 
+     - r15_spares.rst
+   * - R15
+     - cpr_lane_group
+     - routed, 15 ps port margin before detailed routing (R15-3)
+     - +4.35
+     - 0
+     - +4.29
+     - 
+     - 0
+     - 
+     - r15_spares.rst
+   * - R15
+     - cpr_loop
+     - routed, spare cells, references without SRAM pins (R15-3)
+     - +4.06
+     - 0
+     - +9.62
+     - 
+     - 0
+     - 
+     - r15_spares.rst
+   * - R15
+     - cpr_top
+     - routed, spare cells (R15-3)
+     - +38.58
+     - 0
+     - +1.65
+     - 
+     - 0
+     - 
+     - r15_spares.rst
+   * - R16
+     - cpr_top
+     - routed, partition drivers sized (R16-1)
+     - +38.58
+     - 0
+     - +1.65
+     - 
+     - 0
+     - 
+     - r16_clock_insertion.rst
+   * - R16
+     - cpr_top
+     - routed, no BUFx4 in the tree (R16-2, port buffer lost)
+     - +29.05
+     - 0
+     - +6.24
+     - 
+     - 0
+     - 
+     - r16_clock_insertion.rst
+   * - R16
+     - cpr_top
+     - tree stage, tree chosen among cluster sizes (R16-3, stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r16_clock_insertion.rst
+   * - R15
+     - every level, both revisions
+     - clean make signoff at 71410ab, six whole runs
+     - +3.92 (cpr_loop)
+     - 0
+     - +1.71 (cpr_top)
+     - 
+     - 0
+     - 
+     - r15_spares.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

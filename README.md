@@ -10,7 +10,7 @@ the loop partition with four SRAMs (`cpr_loop`).
 
 ![Routed top: four lane groups around the loop band, control at the west end of the band and under the grant pins at the north-west corner](doc/images/cpr_top_routed.png)
 
-The picture is the routed top of run R14 (`make picture`, which also draws the lane group and
+The picture is the routed top of run R15 (`make picture`, which also draws the lane group and
 the loop partition in doc/images/).
 
 ## Revisions
@@ -24,89 +24,117 @@ Only the loop partition differs: the ECO adds 121 cells beside the loop control 
 the rounding registers and moves or resizes none. The lane group and the top keep their base
 databases (doc/specification.rst, section 11; doc/integration.rst).
 
+Every level carries clusters of spare cells for later metal-only changes of the loop: two scan
+flops, AO22, NAND2, NOR2, AOI and OAI gates, an XOR2, inverters, two buffer drives and tie
+cells in each cluster, inputs tied low and outputs open, on a grid over each core and denser
+by the logic that loop changes touch (41 clusters in each lane group, 36 in the loop partition
+and 13 at the top, 1.4 to 1.7% of each level's cell area; doc/specification.rst, section 8.5).
+
 ## Targets and results
 
 The table compares the specification's targets with the measured figures of the base
-revision, all from the clean `make signoff` of run R14 (commit 7651e1d): the lane group as laid
-out since R09 (commit adcff82), and the loop partition and the top as R14 rebuilt them, with
-the loop partition's clock pins over its root buffers, its repair counting port budgets as
-sign-off does, and the top's leaves by the partition pins. Sign-off figures come from the
-sign-off command's whole runs, flow figures from the routed flow, and flat figures from
-`make flat-timing skew-check` on the whole runs' layouts (runs/runs.rst,
-runs/r09_closure.rst, runs/r12_control_region.rst, runs/r14_pins_and_budgets.rst). The ECO
-revision's figures follow the table.
+revision, all from the clean `make signoff` of run R15 (commit 71410ab), which rebuilt every
+level with its spare cells. Sign-off figures come from the sign-off command's whole runs, flow
+figures from the routed flow, and flat figures from `make flat-timing skew-check` on the
+whole runs' layouts (runs/runs.rst, runs/r15_spares.rst, runs/r16_clock_insertion.rst). The
+ECO revision's figures follow the table.
 
 | Target | Limit | Measured (lane group / loop / top) | Run |
 |---|---|---|---|
-| Core clock at SS with OCV, setup | 0.714 ns | +6.30 ps / +2.07 ps / +45.38 ps (sign-off) | R14 |
-| Hold, worst over the corners | 0 ps | +5.52 ps / +11.73 ps / +7.66 ps (sign-off) | R14 |
-| Flat timing across the hierarchy | 0 ps | func SS setup +5.17 ps, FF hold +9.80 ps; shift SS +6109 ps, FF hold +9.80 ps | R14 |
-| Skew at the crossings | within each crossing's bound; partitions within 25 ps of the top | every crossing within its bound at SS and FF, both modes; partitions' registers at SS within -5.3 to +18.4 ps of the top's on clk (loop partition +3.0 ps, lane group 0 +18.4 ps) and -0.3 to +16.7 ps on ring_clk; every level's insertion inside its timing view | R14 |
-| Outline | 12,100 / 15,900 / 89,000 um2 | 11,825 / 15,695 / 84,214 um2 (188.8 x 62.6, 363.3 x 43.2, 410.4 x 205.2 um, 2:1) | R14 |
-| Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R14 |
+| Core clock at SS with OCV, setup | 0.714 ns | +4.56 ps / +3.92 ps / +38.80 ps (sign-off) | R15 |
+| Hold, worst over the corners | 0 ps | +4.30 ps / +9.60 ps / +1.71 ps (sign-off) | R15 |
+| Flat timing across the hierarchy | 0 ps | func SS setup +10.03 ps, FF hold +6.73 ps; shift SS +6145 ps, FF hold +6.73 ps | R15 |
+| Skew at the crossings | within each crossing's bound; partitions within 25 ps of the top | every crossing within its bound at SS and FF, both modes; partitions' registers at SS within -6.5 to +12.1 ps of the top's on clk (loop partition -6.5 ps, lane groups +6.0 to +12.1 ps) and -3.2 to +12.3 ps on ring_clk | R15 |
+| Outline | 12,100 / 15,900 / 89,000 um2 | 11,825 / 15,695 / 84,214 um2 (188.8 x 62.6, 363.3 x 43.2, 410.4 x 205.2 um, 2:1), unchanged by the spares | R15 |
+| Throughput | 22.4 GBd | 22.409 GBd (bench workload run) | R15 |
 | West-to-east latency | 9 cycles, constant | 9 cycles, asserted on every beat by the bench | bench |
 | Loop latency | 14 cycles | 14 cycles, matched cycle for cycle against the model | bench |
-| SLVT share | 32% a level | 28.0% / 27.6% / 15.4% routed | R14 |
-| Utilization | 68% lane group, 62% loop | 66.9% / 62.9% placed | R14 |
-| Top channels | 12 um at most | 8.64, 10.78 and 8.64 um | R14 |
-| Static IR drop | 3% a rail over the levels, 1.5% a level | VDD 0.282% / 0.545% / 0.990%, sum 1.817%; VSS 0.285% / 0.418% / 0.999%, sum 1.701% | R14 |
-| Power in the sustained workload | no limit set | 33.36 mW a lane group, 28.75 mW loop, 184.4 mW the whole top (TT) | R14 |
-| Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,597 / 7,736 (293,722 over all levels) synthesized | R14 |
-| ECO size | 250 cells added, moved or resized | 121 added, 0 moved, 0 resized (loop partition); none at the lane group and the top | R14 |
+| SLVT share | 32% a level | 24.3% / 31.0% / 13.8% routed | R15 |
+| Utilization | 68% lane group, 62% loop | 68.1% / 63.6% placed, spares counted | R15 |
+| Spare cells | 1 to 2% of the cell area | 41 / 36 / 13 clusters, 1.66% / 1.55% / 1.43% | R15 |
+| Top channels | 12 um at most | 8.64, 10.78 and 8.64 um | R15 |
+| Static IR drop | 3% a rail over the levels, 1.5% a level | VDD 0.262% / 0.362% / 0.998%, sum 1.622%; VSS 0.304% / 0.434% / 1.006%, sum 1.744% | R15 |
+| Power in the sustained workload | no limit set | 33.61 mW a lane group, 28.97 mW loop, 185.6 mW the whole top (TT) | R15 |
+| Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,597 / 7,736 (293,722 over all levels) synthesized, spares not counted | R15 |
+| ECO size | 250 cells added, moved or resized | 121 added, 0 moved, 0 resized (loop partition); none at the lane group and the top | R15 |
 | Carrier offset range | specification 6.9 | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) | model-check |
 
 ## ECO revision
 
 | Figure | Limit | Loop partition | Lane group | Top | Run |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R14 |
-| Setup at SS, hold | 0 ps | +1.86 ps, +11.94 ps | +6.30 ps, +5.52 ps | +45.38 ps, +7.66 ps | R14 |
-| Cells added, moved, resized | 250 | 121, 0, 0 | 0, 0, 0 | 0, 0, 0 | R14 |
-| Frozen items kept | all | 7 of 7 | every item | 29 of 29 | R14 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R15 |
+| Setup at SS, hold | 0 ps | +4.08 ps, +9.52 ps | +4.56 ps, +4.30 ps | +38.80 ps, +1.71 ps | R15 |
+| Cells added, moved, resized | 250 | 121, 0, 0 | 0, 0, 0 | 0, 0, 0 | R15 |
+| Frozen items kept | all | 7 of 7 | every item | 29 of 29 | R15 |
 
 The revision's loop partition is the base one with the scripted ECO stage, its lane group the
 base one, and its top the base top's layout read with the revised loop partition (its GDS
 takes in the new partition). Its routed netlist is proved equal to the patched RTL
-(`make eco-equiv`), and its scan chains shift (`make eco-scan-shift`).
+(`make eco-equiv`), and its scan chains shift (`make eco-scan-shift`). The rounding change
+adds its own cells and leaves the spare cells in place.
 
 ## Status
 
-One `make signoff` from a clean checkout of commit 7651e1d (run R14,
-runs/r14_pins_and_budgets.rst) rebuilt every level of both revisions and gave SIGNOFF PASS in
-all six whole runs: the base revision's lane group, loop partition and top, and the ECO
-revision's loop partition, lane group and top. It ran with `SIGNOFF_RECORD=--record`, so each
-run wrote its figures to runs/signoff.csv instead of comparing them: R14 moved the top's
-standard-cell area by 2.3%, past the record's 2%. In the same target the project's own checks
-pass with no row listed: flat timing, the skew check, the IR sum and SRAM power, the floorplan
-and routed-level checks, equivalence, scan shift and the four-state simulation, and the
-hand-off of both revisions is gathered. The summaries are in runs/reports/.
+One `make signoff SIGNOFF_RECORD=--record SIGNOFF_PARALLEL=2` from a clean checkout of
+commit 71410ab (run R15, runs/r15_spares.rst) rebuilt every level of both revisions with their
+spare cells and gave SIGNOFF PASS in all six whole runs: the base revision's lane group, loop
+partition and top, and the ECO revision's loop partition, lane group and top. It ran with `--record`, so each run wrote its figures to
+runs/signoff.csv instead of comparing them. Every renewed figure lies within 2% of the one it
+replaced (slacks within 2% of the period); the largest changes are the partitions' cell area,
++1.9% with the spares. In the same target the project's own checks pass with no row listed:
+flat timing, the skew check, the IR sum and SRAM power, the floorplan check with its spare
+checks and the routed-level checks, equivalence, scan shift and the four-state simulation, and
+the hand-off of both revisions is gathered. The summaries are in runs/reports/.
 
 Every level of both revisions is signed off. The open list (signoff/pending) holds two rows
 of the project's own algorithm checks, the 0.5 and 1.0 GHz carrier offsets, which stay
 failing as a known limit of the group phase: they lie outside the offset range that the block
-tracks (doc/specification.rst, section 6.9). R14 closed the three other rows that R13 left: the
-loop partition's ring_clk insertion past its view at FF (both modes), by its clock pins over
-its root buffers and the top's leaves by the partition pins, and the flow router's marker at
-the loop partition's `scan_in[1]` on the top, by a micron of clearance around scan pins.
+tracks (doc/specification.rst, section 6.9).
 
-Weaknesses that R14 found and left: lane group 0's registers stand 18.4 ps after the top's
-on clk at SS, within the 25 ps balance limit but nearer to it than in R12 (4.9 ps at most);
-the loop partition's own IR drop rose to 0.55% (VDD), inside its 1.5% share; and the top's
-clk insertion delay at SS rose by 25 to 33 ps, while its ring_clk insertion fell by 23 to 35 ps
-(doc/integration.rst, section 4.2).
+Weaknesses found and left:
 
-The run records are runs/r09_closure.rst, runs/r10_balance.rst, runs/r11_control_region.rst
-(a failed attempt, taken back), runs/r12_control_region.rst, runs/r13_clean_signoff.rst and
-runs/r14_pins_and_budgets.rst, and the review findings with their state are in
-doc/design_review.rst (R3-1 to R3-9 pass).
+- The top's clk insertion at SS is 307.1 to 351.6 ps in its view, about 30 ps above the
+  300 ps or so that the floorplan allows (doc/specification.rst, section 9.1). The tree
+  builder balances the top to the partitions' views through a trunk of four buffer levels.
+  Three changes of the top's tree did not hold on both R14's and R15's layouts, and a trunk
+  built by the flow is left for a later release (runs/r16_clock_insertion.rst, finding R4-2
+  open).
+- The loop partition's SLVT share is 31.0%, near the 32% limit (27.6% in R14).
+- The lane group's 15 ps port margin in its repairs ahead of detailed routing was derived
+  from one group of paths (``grad_g``).
+- No metal-only change has been made with the spare cells yet. That the rounding change would
+  fit in about twelve clusters is an estimate by count.
+- The loop partition's clock buffers stand where the tree builder put them, some mid-way
+  between supply straps; its drop is 0.36% (VDD) against a 1.5% share.
+
+The run records are runs/r09_closure.rst to runs/r14_pins_and_budgets.rst,
+runs/r15_spares.rst and runs/r16_clock_insertion.rst, and the review findings with their state
+are in doc/design_review.rst (R4-1 to R4-6 added by the review of release 1.1; R4-2 open).
 
 **RTL freeze** is declared at commit f29afc2. **Netlist freeze** of the base revision is
-declared at commit 7651e1d (R14) for the loop partition and the top, which R14 rebuilt; the
-lane group's netlist is unchanged since commit adcff82 (R09). The ECO revision starts
-from these. **Release 1.1** is declared at commit 7651e1d, whose clean `make signoff` (R14)
-gave what this README states; the commits after it change only the documents, the report
-excerpts, the pictures and runs/signoff.csv as that run wrote it. Release 1.0 (commit
-958be03, R13) is superseded.
+declared at commit 71410ab (R15) for every level, which R15 rebuilt with spare cells. The ECO
+revision starts from these. **Release 1.2** is declared at commit 71410ab, whose clean
+`make signoff` (R15) gave what this README states; the commits after it change only the
+documents, the report excerpts, the pictures and runs/signoff.csv as that run wrote it.
+Release 1.1 (commit 7651e1d, R14) is the last release without spare cells. Release 1.0
+(commit 958be03, R13) is superseded.
+
+## What sign-off checked
+
+The sign-off command's pass is narrower on ASAP7 than its check names suggest
+(doc/integration.rst, section 11). Its DRC runs the flow's deck on a sample of windows, 36 of
+133 in the lane group, 37 of 185 in the loop partition and 177 of 882 at the top in R15.
+`signoff run ... --seed N` draws other windows but never more; at the release two more draws of each partition (`--only drc --seed 1` and `--seed 2`) passed with 0 violations, so 83 of the lane group's 133 windows and 80 of the loop partition's 185 have been checked on R15. One more draw of the top passed as well, and 278 of its 882 windows
+have been checked. The kit
+has no antenna rules and no LVS deck, so LVS traces metal and vias to the cells' pins and
+extracts no device. One set of RC rules serves the slow and the fast corner, the workload
+power leaves glitches out, and the SRAMs have typical views only, so every SRAM timing and
+power figure is an estimate. The RTL comparison leaves 3,115 of 18,900 compare points of the lane
+group and 2,207 of 19,494 of the loop partition to random cycles, which the project's own equivalence proof
+(tools/) covers. The nine surviving mutants (lane group 0, 11, 28, 93 and 97, loop 28 and 98,
+top 8 and 105) cannot change a port of the top under the interface's rules; their arguments
+are in doc/integration.rst, section 11.4.
 
 ## Using the repository
 
@@ -129,12 +157,12 @@ and loop partition of both revisions together, then each revision's top once its
 have passed. It then runs the flat timing across the hierarchy, the skew check, the IR drop
 summed over the levels and the SRAM power check, the route and floorplan checks, scan shift,
 the four-state simulation and the equivalence proofs, and gathers the hand-off. From a clean
-checkout it took 2 h 50 min on 15 cores (R14), with up to 45.7 GB of memory and 0.8 GB of
-swap while the four partition runs went together; `make signoff SIGNOFF_PARALLEL=2` runs two at
-a time. `make handoff` gathers, for each
+checkout with `SIGNOFF_PARALLEL=2` it took 3 h 0 min on 15 cores (R15), with up to 28.1 GB of
+memory; the default runs four whole runs at a time, which took 2 h 50 min in R14 with up to
+45.7 GB of memory and 0.8 GB of swap. `make handoff` gathers, for each
 revision and level, the routed database, GDS, LEF, Liberty at SS, TT and FF, routed netlist,
 SPEF for each corner and both modes' constraints in build/handoff/REVISION/LEVEL/, with the
-top's own abstracts for the chip top (doc/integration.rst, section 9).
+top's own abstracts for the chip top (doc/integration.rst, section 10).
 `make place` builds through detailed placement, `make route` to GDS and the partitions' views,
 and `make bench` runs the bench alone in Verilator. `make eco-bench` runs the bench of the
 rounding change on a patched copy of the sources, and `make eco-layout` writes the ECO
