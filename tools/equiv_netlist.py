@@ -33,16 +33,30 @@ def drop_port(text, port):
     return text
 
 
+# A register that a layout change built from a spare flop keeps the spare's
+# name in the layout; the copy takes the register's name for the proof.
+def rename_instance(text, old, new):
+    pattern = re.compile(r"^( *\w+ +)" + re.escape(old) + r"( +\()", re.M)
+    text, count = pattern.subn(lambda match: f"{match.group(1)}\\{new} {match.group(2)}", text)
+    if count != 1:
+        sys.exit(f"equiv_netlist: {count} instances named {old}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Netlist copy without the given outputs, fillers and taps")
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--drop-port", action="append", default=[])
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
     for port in args.drop_port:
         text = drop_port(text, port)
+    for pair in args.rename:
+        old, _, new = pair.partition("=")
+        text = rename_instance(text, old, new)
 
     text, removed = EMPTY_CELL.subn("", text)
     left = ANY_PHYSICAL.findall(text)
@@ -52,7 +66,7 @@ def main():
     with open(args.output, "w") as out:
         out.write(text)
     print(f"equiv_netlist: {args.output}: ports {' '.join(args.drop_port) or 'none'} dropped, "
-          f"{removed} fillers and taps removed")
+          f"{len(args.rename)} instances renamed, {removed} fillers and taps removed")
 
 
 if __name__ == "__main__":
