@@ -70,15 +70,16 @@ FORCE:
 # Hand-off views
 # ============================================================================
 
-# For each revision (base, eco) and level: the routed database, GDS, LEF,
+# For each revision (base, eco, hold) and level: the routed database, GDS, LEF,
 # Liberty at SS, TT and FF, routed netlist, parasitics at each corner and the
 # constraints of both modes, under the level's name. The top's LEF and
 # Liberty are its own abstracts for the chip top. The kit has one set of
 # extraction rules, so the three corners' SPEF files hold the same
-# extraction, as sign-off's do. The revision's lane group is the base one
-# (frozen), and its top keeps the base top's database, netlist and wires;
-# its routed layout is the DEF with the revised loop partition, and its
-# timing views are written again over the revised loop partition's views.
+# extraction, as sign-off's do. In the rounding (eco) and frequency hold
+# (hold) revisions the lane group is the base one (frozen), and the top
+# keeps the base top's database, netlist and wires; its routed layout is the
+# DEF with the revised loop partition, and its timing views are written
+# again over the revised loop partition's views.
 HANDOFF := build/handoff
 
 handoff_names = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef _ss.lib _tt.lib _ff.lib .v \
@@ -99,13 +100,14 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,base,$(level),$(FLOW)/$(le
 .PHONY: handoff handoff-base
 handoff-base: $(foreach level,$(LEVELS),$(call handoff_names,base,$(level)))
 
-handoff: handoff-base handoff-eco
-	cd $(HANDOFF) && find base eco -type f | sort | xargs sha256sum > SHA256SUMS
+handoff: handoff-base handoff-eco handoff-hold
+	cd $(HANDOFF) && find base eco hold -type f | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
 include tools/tools.mk
 include tools/equiv.mk
 include eco/eco.mk
+include eco/hold.mk
 
 # ============================================================================
 # Stream to GDS
@@ -238,7 +240,7 @@ $(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
 # Targets
 # ============================================================================
 
-.PHONY: synth place route check-floorplan check-floorplan-selftest
+.PHONY: synth place route check-floorplan check-floorplan-selftest check-floorplan-hold
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -268,16 +270,19 @@ check-floorplan: $(foreach level,$(LEVELS),$(FLOW)/$(level)/place.def)
 
 # The check must fail on a placement that breaks the plan, on each of the
 # checks that the case lists. A listed line may carry the start of the
-# check's detail after the padded name. Each case is level:folder.
+# check's detail after the padded name. Each case is level:folder, and a
+# folder's used.txt lists the spares that its change uses.
 BAD_FLOORPLAN       := tests/cases/floorplan_bad
-BAD_FLOORPLAN_CASES := cpr_loop:. cpr_top:cpr_top cpr_top:cpr_top_unparsed cpr_lane_group:cpr_lane_group_spares
+BAD_FLOORPLAN_CASES := cpr_loop:. cpr_top:cpr_top cpr_top:cpr_top_unparsed cpr_lane_group:cpr_lane_group_spares \
+                       cpr_loop:cpr_loop_spare_use
 
 check-floorplan-selftest:
 	@mkdir -p $(FLOW)
 	for case in $(BAD_FLOORPLAN_CASES); do \
 	  level=$${case%%:*}; folder=$(BAD_FLOORPLAN)/$${case#*:}; \
 	  pending=; [ -f $$folder/pending ] && pending="--pending $$folder/pending"; \
-	  if python3 scripts/check_floorplan.py $$level $$folder/place.def $$pending > $(FLOW)/floorplan_bad.txt; then \
+	  used=; [ -f $$folder/used.txt ] && used="--used $$folder/used.txt"; \
+	  if python3 scripts/check_floorplan.py $$level $$folder/place.def $$pending $$used > $(FLOW)/floorplan_bad.txt; then \
 	    cat $(FLOW)/floorplan_bad.txt; echo "check_floorplan passed a bad placement in $$folder"; exit 1; \
 	  fi; \
 	  cat $(FLOW)/floorplan_bad.txt; \
@@ -286,5 +291,24 @@ check-floorplan-selftest:
 	  done < $$folder/expected.txt; \
 	done
 	echo "check_floorplan failed every bad placement on every listed check"
+
+# The hold revision's routed loop partition with the spares that it uses
+HOLD_SPARES := eco/hold_spares.txt
+
+check-floorplan-hold: $(HOLD_FLOW)/final.def $(HOLD_SPARES)
+	python3 scripts/check_floorplan.py $(ECO_LEVEL) $(HOLD_FLOW)/final.def --pending signoff/pending --used $(HOLD_SPARES)
+
+# The loop partition with the hold revision's spares and changed nets marked.
+# The GUI does not pass on a script's exit status, so the picture must exist.
+HOLD_PICTURE := doc/images/cpr_loop_hold.png
+
+.PHONY: hold-picture
+hold-picture: $(HOLD_FLOW)/final.def $(HOLD_SPARES)
+	awk '$$1 == "net" { print $$2 }' $(HOLD_FLOW)/reports/hold_masks.txt > $(HOLD_BUILD)/picture_nets.txt
+	rm -f $(HOLD_PICTURE)
+	QT_QPA_PLATFORM=offscreen DEF=$(HOLD_FLOW)/final.def CELLS=$(HOLD_SPARES) NETS=$(HOLD_BUILD)/picture_nets.txt \
+	  PICTURE=$(CURDIR)/$(HOLD_PICTURE) openroad -gui -no_init scripts/change_picture.tcl > $(HOLD_BUILD)/picture.log 2>&1
+	test -f $(HOLD_PICTURE) || { cat $(HOLD_BUILD)/picture.log; exit 1; }
+	convert $(HOLD_PICTURE) -resize '700x>' -colors 64 $(HOLD_PICTURE)
 
 -include tests/tests.mk

@@ -35,6 +35,7 @@ SPARE_STEP = 2.0
 CLOCK_CELLS = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
 ENABLE_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+SPACER = "CORE SPACER"
 
 
 # ============================================================================
@@ -218,6 +219,9 @@ class Report:
         if not passed:
             self.failures.append(name)
 
+    def note(self, name, detail):
+        print(f"note  {name:20s} {detail}")
+
 
 def layer_index(name):
     return int(name[1:]) if name and name.startswith("M") else 99
@@ -244,10 +248,21 @@ def check_utilization(report, design, macros, target):
     core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = 0.0
+    filled = False
     for component in design["components"].values():
+        if macros[component["master"]]["class"] == SPACER:
+            filled = True
+            continue
         width, height = macros[component["master"]]["size"]
         used += width * height
     utilization = 100.0 * used / core_area
+
+    # Fillers mark a routed layout, whose tree and repair cells came after
+    # placement, where the target applies. It is reported, not judged.
+    if filled:
+        report.note("utilization", f"{utilization:.1f}% of a {core_area:.0f} um2 core without fillers, routed, "
+                    f"target {target}% at placement")
+        return
     report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.1f}% of a {core_area:.0f} um2 core, target {target}% +-{UTILIZATION_TOLERANCE}")
 
@@ -660,6 +675,10 @@ def cluster_centroid(design, macros, cluster):
     return (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
 
 
+def cell_type(master):
+    return re.sub(r"_ASAP7_\w+$", "", master)
+
+
 def region_counts(clusters):
     counts = Counter(region for region, _ in clusters)
     return ", ".join(f"{region} {count}" for region, count in counts.items()) or "none"
@@ -782,7 +801,7 @@ def check_spare_spread(report, design, macros, settings, clusters):
                  f"{len(centroids)} clusters, farthest {worst[0]:.1f} um{where}")
 
 
-def check_spare_share(report, design, macros, settings):
+def check_spare_share(report, design, macros, settings, used=()):
     bounds = tcl_list(settings.get("SPARE_SHARE", ""))
     try:
         low, high = (float(value) for value in bounds)
@@ -796,25 +815,83 @@ def check_spare_share(report, design, macros, settings):
     cells = spares = 0.0
     for name, component in design["components"].items():
         macro = macros[component["master"]]
-        if macro["class"].startswith("BLOCK"):
+        if macro["class"].startswith("BLOCK") or macro["class"] == SPACER:
             continue
         area = macro["size"][0] * macro["size"][1]
         cells += area
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used:
             spares += area
     share = 100.0 * spares / cells if cells else 0.0
+    left_out = f", {len(used)} listed spares left out" if used else ""
     report.check("spare share", cells > 0 and low <= share <= high,
-                 f"{share:.2f}% ({spares:.1f} of {cells:.1f} um2 of cells), planned {low:g} to {high:g}%")
+                 f"{share:.2f}% ({spares:.1f} of {cells:.1f} um2 of cells), planned {low:g} to {high:g}%{left_out}")
 
 
-def check_spare_ties(report, design, macros, plan, problem, clusters):
+def tie_held(design, macros, ties, inst, pin):
+    """True when the pin's net is driven by one of the given ties alone."""
+    net = design["pin_nets"].get((inst, pin))
+    drivers = [(owner, end) for owner, end in design["nets"].get(net, [])
+               if owner == "PIN" or pin_direction(design, macros, owner, end) == "OUTPUT"]
+    return len(drivers) == 1 and drivers[0][0] in ties
+
+
+def output_pins(master, macros):
+    return [pin for pin, kind in macros[master]["pins"].items() if kind == "OUTPUT"]
+
+
+def spare_uses(design, macros, clusters):
+    """Each spare cell's inputs off its own ties and its outputs with loads."""
+    nets = design["nets"]
+    pin_nets = design["pin_nets"]
+    uses = {}
+    for cluster in clusters.values():
+        ties = set(cluster["ties"].values())
+        for name in cluster["cells"].values():
+            master = design["components"][name]["master"]
+            if master not in macros:
+                continue
+            cut = [pin for pin in tied_pins(master, macros) if not tie_held(design, macros, ties, name, pin)]
+            loaded = []
+            # A spare flop's QN is always on its scan chain.
+            if not master.startswith(SPARE_FLOP):
+                loaded = [pin for pin in output_pins(master, macros) if len(nets.get(pin_nets.get((name, pin)), [])) > 1]
+            uses[name] = (cut, loaded)
+    return uses
+
+
+def tie_loads(design, macros, cluster):
+    """(tie, net, loads) for each output of the cluster's ties."""
+    found = []
+    for tie in cluster["ties"].values():
+        master = design["components"][tie]["master"]
+        if master not in macros:
+            continue
+        for pin in output_pins(master, macros):
+            net = design["pin_nets"].get((tie, pin))
+            loads = [end for end in design["nets"].get(net, []) if end != (tie, pin)]
+            found.append((tie, net, loads))
+    return found
+
+
+def logic_on_ties(design, macros, clusters):
+    """Inputs of cells outside the spare stock that a spare tie holds."""
+    spares = {name for cluster in clusters.values() for name in cluster_members(cluster)}
+    held = []
+    for cluster in clusters.values():
+        for tie, net, loads in tie_loads(design, macros, cluster):
+            held += [f"{owner}/{pin} on {net}" for owner, pin in loads if owner not in spares]
+    return held
+
+
+def check_spare_ties(report, design, macros, plan, problem, clusters, used=None):
     if plan is None or not clusters:
         report.check("spare ties", False, problem or "no spare clusters")
         return
     nets = design["nets"]
     pin_nets = design["pin_nets"]
+    spares = {name for cluster in clusters.values() for name in cluster_members(cluster)}
     loose, crowded, foreign, connected, unknown = [], [], [], [], []
-    inputs = outputs = most = 0
+    inputs = outputs = most = logic = 0
     for key, cluster in clusters.items():
         ties = set(cluster["ties"].values())
         held = set()
@@ -823,36 +900,90 @@ def check_spare_ties(report, design, macros, plan, problem, clusters):
             if master not in macros:
                 unknown.append(name)
                 continue
+            # A used spare may keep some inputs on its tie (an AO22 as an
+            # AND2), so those stay held but are not counted.
+            if used is not None and name in used:
+                held.update((name, pin) for pin in tied_pins(master, macros))
+                continue
             for pin in tied_pins(master, macros):
                 inputs += 1
                 held.add((name, pin))
-                net = pin_nets.get((name, pin))
-                drivers = [(owner, end) for owner, end in nets.get(net, [])
-                           if owner == "PIN" or pin_direction(design, macros, owner, end) == "OUTPUT"]
-                if len(drivers) != 1 or drivers[0][0] not in ties:
+                if not tie_held(design, macros, ties, name, pin):
                     loose.append(f"{name}/{pin}")
             if master.startswith(SPARE_FLOP):
                 continue
-            for pin, kind in macros[master]["pins"].items():
-                if kind != "OUTPUT":
-                    continue
+            for pin in output_pins(master, macros):
                 outputs += 1
                 if len(nets.get(pin_nets.get((name, pin)), [])) > 1:
                     connected.append(f"{name}/{pin}")
-        for tie in ties:
-            master = design["components"][tie]["master"]
-            for pin, kind in macros.get(master, {}).get("pins", {}).items():
-                if kind != "OUTPUT":
+        for tie, net, loads in tie_loads(design, macros, cluster):
+            most = max(most, len(loads))
+            if len(loads) > plan["fanout"]:
+                crowded.append(f"{tie} {len(loads)}")
+            for owner, end in loads:
+                if (owner, end) in held:
                     continue
-                loads = [end for end in nets.get(pin_nets.get((tie, pin)), []) if end != (tie, pin)]
-                most = max(most, len(loads))
-                if len(loads) > plan["fanout"]:
-                    crowded.append(f"{tie} {len(loads)}")
-                foreign += [f"{tie} to {owner}/{end}" for owner, end in loads if (owner, end) not in held]
+                # A change may hold a cut logic input low on the nearest spare
+                # tie, so with a list of used spares that is counted, not failed.
+                if used is not None and owner not in spares:
+                    logic += 1
+                else:
+                    foreign.append(f"{tie} to {owner}/{end}")
     detail = (f"{inputs - len(loose)} of {inputs} inputs held by own ties, {len(crowded)} ties over {plan['fanout']} loads "
-              f"(most {most}), {len(foreign)} tie loads elsewhere, {outputs - len(connected)} of {outputs} outputs open"
-              + examples(unknown + loose + crowded + foreign + connected))
+              f"(most {most}), {len(foreign)} tie loads elsewhere, {outputs - len(connected)} of {outputs} outputs open")
+    if used is not None:
+        detail += f", {len(used)} listed spares left out, {logic} logic inputs held"
+    detail += examples(unknown + loose + crowded + foreign + connected)
     report.check("spare ties", inputs > 0 and not (loose or crowded or foreign or connected or unknown), detail)
+
+
+def check_spare_use(report, design, macros, clusters, uses, listed):
+    spares = {name for cluster in clusters.values() for name in cluster["cells"].values()}
+    in_use = {name for name, (cut, loaded) in uses.items() if cut or loaded}
+    strangers = [f"{name} not a spare cell" for name in listed if name not in spares]
+    unlisted = [f"{name} in use but not listed" for name in sorted(in_use - set(listed))]
+    unconnected = []
+    kinds = Counter()
+    for name in listed:
+        if name not in uses:
+            continue
+        master = design["components"][name]["master"]
+        cut, loaded = uses[name]
+        missing = []
+        if tied_pins(master, macros) and not cut:
+            missing.append("inputs on its tie")
+        if not master.startswith(SPARE_FLOP) and not loaded:
+            missing.append("output open")
+        if missing:
+            unconnected.append(f"{name} listed, " + " and ".join(missing))
+        else:
+            kinds[cell_type(master)] += 1
+    faults = strangers + unlisted + unconnected
+    held = logic_on_ties(design, macros, clusters)
+    split = ", ".join(f"{count} {kind}" for kind, count in kinds.items())
+    detail = (f"{sum(kinds.values())} of {len(listed)} listed spares in use"
+              + (f" ({split})" if split else "") + f", {len(unlisted)} in use but not listed, "
+              f"{len(held)} logic inputs on spare ties" + examples(faults or held))
+    report.check("spare use", bool(listed) and not faults, detail)
+
+
+def print_stock(design, plan, clusters, in_use):
+    """Free spare cells by region and cell type."""
+    kinds = [cell_type(master) for master in plan["cells"]] if plan else []
+    stock = {}
+    for (region, _), cluster in clusters.items():
+        counts = stock.setdefault(region, {"clusters": 0, "cells": Counter()})
+        counts["clusters"] += 1
+        for name in cluster["cells"].values():
+            if name not in in_use:
+                counts["cells"][cell_type(design["components"][name]["master"])] += 1
+    kinds += sorted({kind for counts in stock.values() for kind in counts["cells"]} - set(kinds))
+    widths = [max(len(kind), 4) for kind in kinds]
+    print(f"stock  {'region':8s} {'clusters':>8s} {'free':>5s}  " + " ".join(f"{k:>{w}s}" for k, w in zip(kinds, widths)))
+    for region, counts in stock.items():
+        cells = counts["cells"]
+        print(f"stock  {region:8s} {counts['clusters']:8d} {sum(cells.values()):5d}  "
+              + " ".join(f"{cells[k]:{w}d}" for k, w in zip(kinds, widths)))
 
 
 def check_spare_clocks(report, design, macros, clusters, chained):
@@ -880,16 +1011,29 @@ def check_spare_clocks(report, design, macros, clusters, chained):
     report.check("spare clocks", flops > 0 and not (off_clock or off_enable or off_chain), detail)
 
 
-def check_spares(report, design, macros, settings, chained):
+def check_spares(report, design, macros, settings, chained, listed=None):
     plan, problem = spare_mix(settings, macros)
     regions = spare_regions(settings)
     clusters, unparsed = spare_clusters(design, regions)
     check_spare_mix(report, design, plan, problem, clusters)
     check_spare_regions(report, design, macros, settings, regions, clusters, unparsed)
     check_spare_spread(report, design, macros, settings, clusters)
-    check_spare_share(report, design, macros, settings)
-    check_spare_ties(report, design, macros, plan, problem, clusters)
+    if listed is None:
+        check_spare_share(report, design, macros, settings)
+        check_spare_ties(report, design, macros, plan, problem, clusters)
+        check_spare_clocks(report, design, macros, clusters, chained)
+        return
+
+    # Listed spares count as logic, so the share and ties judge the rest. A
+    # used flop must still keep its clock and chain.
+    uses = spare_uses(design, macros, clusters)
+    used = set(listed) & set(uses)
+    check_spare_use(report, design, macros, clusters, uses, listed)
+    check_spare_share(report, design, macros, settings, used)
+    check_spare_ties(report, design, macros, plan, problem, clusters, used)
     check_spare_clocks(report, design, macros, clusters, chained)
+    in_use = used | {name for name, (cut, loaded) in uses.items() if cut or loaded}
+    print_stock(design, plan, clusters, in_use)
 
 
 # ============================================================================
@@ -901,7 +1045,13 @@ def main():
     parser.add_argument("level", choices=sorted(TOP_LAYER))
     parser.add_argument("def_file")
     parser.add_argument("--pending", help="open items; a row floorplan:LEVEL:CHECK lets that check fail")
+    parser.add_argument("--used", help="spare cells that a change uses, one name a line, # comments")
     arguments = parser.parse_args()
+
+    listed = None
+    if arguments.used:
+        names = [line.split("#", 1)[0].strip() for line in open(arguments.used)]
+        listed = list(dict.fromkeys(name for name in names if name))
 
     settings = read_settings(arguments.level)
     lefs = tcl_list(settings["SC_LEF"]) + tcl_list(settings["SRAM_LEF"]) + [settings["TECH_LEF"]]
@@ -923,7 +1073,7 @@ def main():
     check_pins(report, design, settings)
     check_layers(report, design, settings, arguments.level)
     chained = check_scan(report, design, macros, settings)
-    check_spares(report, design, macros, settings, chained)
+    check_spares(report, design, macros, settings, chained, listed)
 
     # A listed miss stays a FAIL line but does not fail the level; a listed
     # check that passes is a stale row and does.
