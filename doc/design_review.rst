@@ -12,7 +12,7 @@ CPR port tracker design review
 
 The plan was reviewed against the requirements before any design work, and each finding came
 with a failing case. A second review of the loop algorithm added R2-1 to R2-3, and a review of the loop band
-with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7, and the skew check on R12 and R14's probes added R3-8 and R3-9. R09 closed R3-1 and R3-6, R10 closed R3-7, R12 closed R3-2 and R14 closed R3-8 and R3-9. The review of release 1.1 added R4-1 to R4-6, which R15 and R16 answer. Bench tests are testbench runs selected with
+with its SRAMs at the ends (R08) added R3-1 to R3-5, and its first whole runs R3-6; the skew check on R09 added R3-7, and the skew check on R12 and R14's probes added R3-8 and R3-9. R09 closed R3-1 and R3-6, R10 closed R3-7, R12 closed R3-2 and R14 closed R3-8 and R3-9. The review of release 1.1 added R4-1 to R4-6, which R15 and R16 answer, and the review of release 1.2 added R5-1 and R5-2, which R17 and R18 answer; R4-2 stays open. Bench tests are testbench runs selected with
 ``+case=NAME``, algorithm checks are in model/check_algorithm.py, and flow runs are recorded
 in runs/. A finding stays open until its test or run exists and passes. "Passes" means that every bench
 run named matches the reference model cycle for cycle and that the algorithm checks named
@@ -286,6 +286,29 @@ listed below.
        the extra DRC draws made at the release.
      - doc/integration.rst, section 11
      - passes
+   * - R5-1
+     - moderate
+     - The base and rounding revisions store DESC bits 31:30 and read them back as written
+       (cpr_loop_regs.sv passes the write word to the descriptor SRAM whole), while the
+       interface gives them as not stored, reading 0, and the model masks them. No case wrote
+       those bits, so no run saw it.
+     - Listed as an erratum of the base and rounding revisions in the interface and the README
+       (software writes 0 there); those revisions are not rebuilt. The frequency hold revision
+       stores bit 30 as ``f_hold`` and writes bit 31 to the SRAM as 0.
+     - ``+case=hold_frequency`` on the hold revision (``make hold-bench``), and its whole run
+     - closed in the hold revision; open as an erratum of base and rounding
+   * - R5-2
+     - minor
+     - The loop partition's SLVT share rose from 27.6% (R14) to 31.0% (R15), a point from the
+       32% limit, when the spares came in, with no stated cause.
+     - Cause found: the setup repair after the clock tree resizes the whole partition, and on
+       R15's inputs (spare flops on the tree, references chosen again) it left about 2,300 more
+       SLVT cells on met tap rotation paths, which the global routing repair did not give back.
+       The spare clusters did not push critical logic into SLVT. A metal-only change leaves the
+       share at 31.0%. A rebuild with power recovery after global routing is left for later.
+     - runs/r18_slvt_share.rst (stage databases of R14 and R15, stage reruns with either
+       revision's scripts)
+     - passes (31.0% of 32%); recovery not tried
 
 2. Status
 =========

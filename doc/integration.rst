@@ -328,6 +328,44 @@ floorplan and grid take either revision unchanged. In R15 the frozen check of th
 whole runs passed every item: 7 of 7 at the loop partition, where one clock-tree change is
 allowed and none was found, and 29 of 29 at the lane group and at the top.
 
+6.4 Frequency hold revision
+---------------------------
+
+The frequency hold revision starts from the rounding revision and changes the loop partition
+in metal and vias alone, on its spare cells (specification, section 12). It adds the
+per-ONU frequency hold in DESC bit 30 (``f_hold``), writes DESC bit 31 to the descriptor
+store as 0, and returns 0x03 as the low byte of the loop node's ID. Its differences from the
+rounding revision are given below.
+
+==============================  =====================================  =====================================
+Item                            Rounding change                        Frequency hold revision
+==============================  =====================================  =====================================
+DESC bit 30                     stored and read back, no function      ``f_hold``: the ONU's bursts keep F
+                                (erratum)                              as loaded
+DESC bit 31                     stored and read back (erratum)         written as 0, reads 0
+Loop node ID                    0x43500201                             0x43500203
+Sources                         eco/rtl.patch and its three siblings   those, then eco/hold_rtl.patch,
+                                                                       hold_model.patch, hold_tb.patch
+                                                                       and hold_cases.patch
+                                                                       (``make hold-src``)
+Layout                          base with eco/rounding.tcl             rounding layout with eco/hold.tcl:
+                                                                       six spares wired, M1 to M4 and V1
+                                                                       to V3 re-cut, no cell changed
+==============================  =====================================  =====================================
+
+Software must write 0 to DESC bits 31:30 on the base and rounding revisions, since both store
+the bits and read them back. On the hold revision a burst of an ONU with ``f_hold`` set gets no
+integral term, so its F is written back as it was loaded. The bit is read at the burst's load,
+in cycle tB-7, like the other descriptor fields, and a DESC write during a burst applies from
+the ONU's next burst. Software tells the revisions apart by the loop node's ID (hop 5,
+address 0x00).
+
+The revision's lane group is the base one and its top the base top's layout, read with the
+hold revision's loop partition. ``make hold-layout`` builds its loop partition,
+``make hold-equiv`` proves the routed netlist equal to the patched RTL and ``make
+hold-scan-shift`` shifts a pattern through every chain. Its whole runs use
+signoff/cpr_loop_hold.toml and signoff/cpr_top_hold.toml, and the lane group's base run.
+
 7. Spare cells
 ==============
 
@@ -409,7 +447,68 @@ later change takes up therefore needs no new clock or scan wiring and is already
 A metal-only change of the loop partition cuts each input that it needs from its tie and joins
 it to its new net, and it takes output nets from the spares' open outputs. The rounding change
 of section 6 was not made that way. Its scripted stage adds cells of its own and leaves every
-spare in place (section 6.3).
+spare in place (section 6.3). The frequency hold change was (section 6.4, and 7.4 below).
+
+7.4 Spares after the frequency hold change
+------------------------------------------
+
+The frequency hold change uses six spare cells of the loop partition, listed below, and joins
+one input to the tie net ``spare_grid_17_low3``. The list is declared in eco/hold_spares.txt,
+and the floorplan check (``make check-floorplan-hold``) fails where a spare is wired into the
+logic without being declared there, or declared but not wired.
+
+=================  ========  ==================================================
+Spare              Cell      Function
+=================  ========  ==================================================
+spare_config_2_0   SDFHx1    f_hold register (clk, scan chain unchanged)
+spare_config_2_21  INVx2     f_hold from the register's QN
+spare_config_2_2   AO22x1    register input: load ? DESC bit 30 : f_hold
+spare_config_2_6   NAND2xp5  not (valid and not f_hold)
+spare_config_2_22  INVx2     valid and not f_hold, to the integral term gates
+spare_ring_0_2     AO22x1    ID term into data_q[1]
+=================  ========  ==================================================
+
+The spare stock left in the loop partition after the change is given below, as the floorplan
+check lists it on the hold revision's final DEF.
+
+=======  ========  ====  ======  ====  =====  =====  ===========  =====  =============
+Region   Clusters  Free  SDFHx1  AO22  NAND2  NOR2   AOI21,       INVx2  BUFx2, BUFx4,
+                                                     OAI21,                XOR2, TIEHI,
+                                                     AOI22                 TIELO
+=======  ========  ====  ======  ====  =====  =====  ===========  =====  =============
+grid     26        754   52      104   104    104    52 each      104    26 each
+filter   3         87    6       12    12     12     6 each       12     3 each
+config   3         82    5       11    11     12     6 each       10     3 each
+burst    2         58    4       8     8      8      4 each       8      2 each
+ring     2         57    4       7     8      8      4 each       8      2 each
+=======  ========  ====  ======  ====  =====  =====  ===========  =====  =============
+
+The tie net ``spare_grid_17_low3`` now holds 14 spare inputs and the first inverter of the
+DESC bit 31 chain, 15 loads against the limit of 16.
+
+7.5 Next metal-only change
+--------------------------
+
+The next change of the loop partition follows the frequency hold change. Its sources are
+patches that apply after the hold ones, to a copy of the sources, with a case that fails on
+the revision before it and a self-test that shows the failure. Its stage is a script on the
+hold revision's routed database that names registers, SRAM pins and spares only, and traces
+every gate that it touches from them. It runs the steps of eco/hold.mk and tools/hold.mk:
+
+1. Wire the spares and write the plan of every pin that leaves or joins a net.
+2. Cut the old wires of each net that loses a pin back to the next junction, never on M5 or
+   above (eco/hold_wires.py).
+3. Route the changed nets on M2 to M4 in a scratch session, with every other net frozen
+   (eco/hold_route.tcl), splice the new wires in, and run the full rule check. Markers
+   become places kept clear in the next round.
+4. Run the base flow's final stage, stream, extraction, views and timing.
+
+The checks are the same as the hold revision's: the bench of the patched RTL, the
+equivalence proof with the used spare flops named after their registers, the scan shift,
+the floorplan check with the used spares declared, and whole runs with a ``[frozen]`` table
+against the hold revision's final DEF that keeps ``base_layers``, ``clock_tree``,
+``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and holds M5, V4, V5 and
+M6. The top is read again with the new partition and keeps everything.
 
 8. Known limits
 ===============
@@ -434,7 +533,10 @@ figure is an estimate.
 9. Open items
 =============
 
-Every level of both revisions is signed off (R15). The items below stay open: they are the
+Every level of the base and rounding revisions is signed off (R15). The frequency hold
+revision passed its whole runs on the working build (R17) and waits for a clean rebuild with
+the other two revisions before its release. Finding R5-1, the descriptor erratum, stays open
+on the base and rounding revisions. The items below stay open: they are the
 rows of signoff/pending, the project's own algorithm checks at carrier offsets outside the
 range that the block tracks (section 8), which is also what finding DR-5 of the design review
 leaves open. Finding R4-2, the top's clk insertion (section 4.2), also stays open, and every
@@ -452,14 +554,16 @@ algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the 
 ==================
 
 ``make handoff`` gathers the files of each revision and level into
-build/handoff/REVISION/LEVEL/ (REVISION ``base`` or ``eco``) and ends with a SHA256SUMS file
+build/handoff/REVISION/LEVEL/ (REVISION ``base``, ``eco`` for the rounding change or ``hold``
+for the frequency hold revision) and ends with a SHA256SUMS file
 over all of them. The files of each level are listed below. None of them is committed.
 
 ================================  ==================================================
 File                              Source
 ================================  ==================================================
 LEVEL.odb                         routed database (build/flow/LEVEL/final.odb; the
-                                  revision's loop partition from build/eco/flow/)
+                                  revisions' loop partitions from build/eco/flow/
+                                  and build/hold/flow/)
 LEVEL.def                         the revision's top only: its routed layout with the
                                   revised loop partition, in place of a database
 LEVEL.gds                         GDS with the partitions' and cells' layouts merged
@@ -473,8 +577,8 @@ LEVEL.func.sdc, LEVEL.shift.sdc   constraints/
 ================================  ==================================================
 
 The top's LEF and Liberty are its own abstracts for the chip top; the partitions' are
-included because the top's views and GDS are built on them. The revision's lane group files
-are the base ones. Its top keeps the base top's netlist, wires and parasitics; its GDS takes
+included because the top's views and GDS are built on them. In both revisions the lane group
+files are the base ones. The top keeps the base top's netlist, wires and parasitics; its GDS takes
 in the revised loop partition, and its timing views are written again over the revised
 loop partition's views. The timing views are written from constraints without the ports'
 driving cells, so each arc counts only the level's own delay.
