@@ -511,6 +511,36 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      - 0
      - 
      - r15_spares.rst
+   * - R17
+     - cpr_loop, hold revision
+     - metal-only change routed in a scratch session (R17-1 to R17-5, OpenROAD's Python)
+     -
+     -
+     -
+     -
+     - 10, 0 after rounds
+     -
+     - r17_frequency_hold.rst
+   * - R17
+     - cpr_loop, hold revision
+     - stage in the flow (R17-7), final, views; sign-off whole run on the working build
+     - +4.39 (flow), +4.08 (sign-off)
+     - 0
+     - +9.40 (flow), +9.56 (sign-off)
+     -
+     - 0
+     -
+     - r17_frequency_hold.rst
+   * - R18
+     - cpr_loop
+     - SLVT share of R14 and R15 by stage, tree to ECO stages rerun with either revision's scripts
+     -
+     -
+     -
+     -
+     -
+     -
+     - r18_slvt_share.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

@@ -69,6 +69,24 @@ cpr_loop_eco,setup_slack_ns,0.004084
 cpr_loop_eco,synth_cells,52417
 cpr_loop_eco,timed_endpoints,26590
 cpr_loop_eco,wire_length_um,437988
+cpr_loop_hold,bench_cycles,6904
+cpr_loop_hold,bench_gbaud,22.409
+cpr_loop_hold,bench_stream_end_ns,3539.58
+cpr_loop_hold,bench_stream_start_ns,1754.58
+cpr_loop_hold,cell_area_um2,7525.26
+cpr_loop_hold,core_area_um2,13692.4
+cpr_loop_hold,die_area_um2,15695.1
+cpr_loop_hold,excepted_endpoints,308
+cpr_loop_hold,exceptions,10
+cpr_loop_hold,hold_cells_changed,0
+cpr_loop_hold,hold_slack_ns,0.009563
+cpr_loop_hold,max_delays_ns,10.714
+cpr_loop_hold,period_ns,0.714
+cpr_loop_hold,power_mw,28.9777
+cpr_loop_hold,setup_slack_ns,0.00408
+cpr_loop_hold,synth_cells,52779
+cpr_loop_hold,timed_endpoints,26590
+cpr_loop_hold,wire_length_um,438097
 cpr_top,bench_cycles,6904
 cpr_top,bench_gbaud,22.409
 cpr_top,bench_stream_end_ns,3539.58
@@ -104,3 +122,21 @@ cpr_top_eco,setup_slack_ns,0.038801
 cpr_top_eco,synth_cells,7736
 cpr_top_eco,timed_endpoints,19260
 cpr_top_eco,wire_length_um,457576
+cpr_top_hold,bench_cycles,6904
+cpr_top_hold,bench_gbaud,22.409
+cpr_top_hold,bench_stream_end_ns,3539.58
+cpr_top_hold,bench_stream_start_ns,1754.58
+cpr_top_hold,cell_area_um2,2923.16
+cpr_top_hold,core_area_um2,82889
+cpr_top_hold,die_area_um2,84214.1
+cpr_top_hold,eco_cells_changed,0
+cpr_top_hold,excepted_endpoints,364
+cpr_top_hold,exceptions,15
+cpr_top_hold,hold_slack_ns,0.001713
+cpr_top_hold,max_delays_ns,14.714
+cpr_top_hold,period_ns,0.714
+cpr_top_hold,power_mw,185.57
+cpr_top_hold,setup_slack_ns,0.038801
+cpr_top_hold,synth_cells,7736
+cpr_top_hold,timed_endpoints,19260
+cpr_top_hold,wire_length_um,457576

@@ -130,6 +130,10 @@ excerpts:
 	  echo "Worst slack in ps for each group of paths."; echo; cat build/flat/check.txt; } > runs/reports/flat_timing.txt
 	{ echo "Skew across the levels (make skew-check), copied by make excerpts."; echo; \
 	  cat build/flat/skew_check.txt; } > runs/reports/flat_skew.txt
+	{ echo "Flat timing across the hold revision's hierarchy (make hold-flat), copied by make excerpts."; \
+	  echo "Worst slack in ps for each group of paths."; echo; cat build/hold/flat/check.txt; } > runs/reports/hold_flat_timing.txt
+	{ echo "Skew across the hold revision's levels (make hold-flat), copied by make excerpts."; echo; \
+	  cat build/hold/flat/skew_check.txt; } > runs/reports/hold_flat_skew.txt
 
 # ============================================================================
 # Everything that runs on each landing
