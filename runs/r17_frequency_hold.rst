@@ -133,6 +133,10 @@ hierarchy (``make hold-flat``) gives func SS setup +10.03 ps and FF hold +6.72 p
 runs/reports/cpr_loop_hold_signoff.txt, cpr_top_hold_signoff.txt, hold_flat_timing.txt and
 hold_flat_skew.txt.
 
+Two more draws of the loop partition's DRC windows (``--only drc --seed 1`` and ``--seed 2``,
+37 windows each) passed as well. Whether the drawn windows hold the changed wires was not
+checked; the router's full rule check of the whole partition after the splice found no marker.
+
 5. Not checked
 ==============
 
