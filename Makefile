@@ -70,13 +70,13 @@ FORCE:
 # Hand-off views
 # ============================================================================
 
-# For each revision (base, eco, hold) and level: the routed database, GDS, LEF,
+# For each revision (base, eco) and level: the routed database, GDS, LEF,
 # Liberty at SS, TT and FF, routed netlist, parasitics at each corner and the
 # constraints of both modes, under the level's name. The top's LEF and
 # Liberty are its own abstracts for the chip top. The kit has one set of
 # extraction rules, so the three corners' SPEF files hold the same
-# extraction, as sign-off's do. In the rounding (eco) and frequency hold
-# (hold) revisions the lane group is the base one (frozen), and the top
+# extraction, as sign-off's do. In the rounding (eco) revision the lane
+# group is the base one (frozen), and the top
 # keeps the base top's database, netlist and wires; its routed layout is the
 # DEF with the revised loop partition, and its timing views are written
 # again over the revised loop partition's views.
@@ -100,14 +100,13 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,base,$(level),$(FLOW)/$(le
 .PHONY: handoff handoff-base
 handoff-base: $(foreach level,$(LEVELS),$(call handoff_names,base,$(level)))
 
-handoff: handoff-base handoff-eco handoff-hold
-	cd $(HANDOFF) && find base eco hold -type f | sort | xargs sha256sum > SHA256SUMS
+handoff: handoff-base handoff-eco
+	cd $(HANDOFF) && find base eco -type f | sort | xargs sha256sum > SHA256SUMS
 	cat $(HANDOFF)/SHA256SUMS
 
 include tools/tools.mk
 include tools/equiv.mk
 include eco/eco.mk
-include eco/hold.mk
 
 # ============================================================================
 # Stream to GDS
@@ -240,7 +239,7 @@ $(FLOW)/cpr_lane_group/outline.tcl: $(FLOW)/cpr_lane_group/floorplan.odb ;
 # Targets
 # ============================================================================
 
-.PHONY: synth place route check-floorplan check-floorplan-selftest check-floorplan-hold
+.PHONY: synth place route check-floorplan check-floorplan-selftest
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix route-,$(LEVELS))
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -291,24 +290,5 @@ check-floorplan-selftest:
 	  done < $$folder/expected.txt; \
 	done
 	echo "check_floorplan failed every bad placement on every listed check"
-
-# The hold revision's routed loop partition with the spares that it uses
-HOLD_SPARES := eco/hold_spares.txt
-
-check-floorplan-hold: $(HOLD_FLOW)/final.def $(HOLD_SPARES)
-	python3 scripts/check_floorplan.py $(ECO_LEVEL) $(HOLD_FLOW)/final.def --pending signoff/pending --used $(HOLD_SPARES)
-
-# The loop partition with the hold revision's spares and changed nets marked.
-# The GUI does not pass on a script's exit status, so the picture must exist.
-HOLD_PICTURE := doc/images/cpr_loop_hold.png
-
-.PHONY: hold-picture
-hold-picture: $(HOLD_FLOW)/final.def $(HOLD_SPARES)
-	awk '$$1 == "net" { print $$2 }' $(HOLD_FLOW)/reports/hold_masks.txt > $(HOLD_BUILD)/picture_nets.txt
-	rm -f $(HOLD_PICTURE)
-	QT_QPA_PLATFORM=offscreen DEF=$(HOLD_FLOW)/final.def CELLS=$(HOLD_SPARES) NETS=$(HOLD_BUILD)/picture_nets.txt \
-	  PICTURE=$(CURDIR)/$(HOLD_PICTURE) openroad -gui -no_init scripts/change_picture.tcl > $(HOLD_BUILD)/picture.log 2>&1
-	test -f $(HOLD_PICTURE) || { cat $(HOLD_BUILD)/picture.log; exit 1; }
-	convert $(HOLD_PICTURE) -resize '700x>' -colors 64 $(HOLD_PICTURE)
 
 -include tests/tests.mk

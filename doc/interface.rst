@@ -233,8 +233,7 @@ all    0x00  ID           read only                       {8'h43, 8'h50, KIND, R
 =====  ====  ===========  =====================  =======  =====================================
 
 KIND is 0 at the top, 1 in a lane group and 2 in the loop partition. REVISION is 0x01 in
-every node of the base and rounding revisions, and 0x03 in the loop partition's node of the
-frequency hold revision, whose top and lane group nodes keep 0x01. The counters saturate
+every node of the base and rounding revisions. The counters saturate
 at 0xFFFF. CLIP_COUNT counts the cycles in which some active lane of the beat in stage 6 has
 a soft-symbol component clipped by the 8-bit saturation. The rows have no reset value, and a
 row that was never written reads an unknown value.
@@ -281,19 +280,8 @@ Bits     Field     Meaning
 [27:24]  mu_d      LMS step shift on decision-directed beats
 [28]     mod       0 16QAM, 1 64QAM
 [29]     err_mode  0 pilot LMS only, 1 pilot and decision-directed beats alternate
-[30]     f_hold    1 holds the frequency word for the ONU's bursts (frequency hold
-                   revision). Reserved in the base and rounding revisions
-[31]     reserved  not stored, reads 0
+[31:30]  reserved  not stored, read 0
 =======  ========  ==================================================================
-
-f_hold is read at the burst's load with the other fields and holds for the whole burst. While
-it is set, every update's integral term is 0, so F keeps its loaded value and is written back
-unchanged (specification, section 12.1).
-
-Erratum of the base and rounding revisions: their descriptor store keeps bits 31:30 as written
-and returns them on a read, where this table gives them as not stored. Software must write 0
-to bits 31:30 on those revisions. The frequency hold revision stores bit 30 and writes bit 31
-as 0.
 
 The state rows are laid out as follows. Taps are 16 bits with 1.0 = 16384.
 

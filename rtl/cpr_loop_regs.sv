@@ -128,7 +128,8 @@ module cpr_loop_regs
   // ==========================================================================
 
   // Writes to a low half only stage the word; a write to a high half writes
-  // the row from both.
+  // the row from both. Descriptor bits 31:30 are reserved: they are written
+  // to the SRAM as 0 and read as 0.
   logic [REG_DATA_WIDTH-1:0] staged_q;
 
   always_ff @(posedge clk) begin
@@ -152,7 +153,7 @@ module cpr_loop_regs
   assign state_row   = {wdata_q, staged_q};
   assign desc_access = go & is_desc;
   assign desc_write  = write_q;
-  assign desc_wdata  = wdata_q;
+  assign desc_wdata  = {2'b00, wdata_q[DESC_WIDTH-3:0]};
   assign valid_write = write_go & is_valid;
   assign valid_value = wdata_q[0];
   assign row_onu     = onu_sel_q;
@@ -223,7 +224,7 @@ module cpr_loop_regs
     if (read_wait_q) begin
       error_q <= 1'b0;
       if (read_desc_q) begin
-        rdata_q <= descriptor;
+        rdata_q <= {2'b00, descriptor[DESC_WIDTH-3:0]};
       end else begin
         rdata_q <= read_high_q ? read_row[63:32] : read_row[31:0];
       end

@@ -104,8 +104,7 @@ power-check-selftest:
 	done < $(BAD_POWER)/expected.txt
 	echo "check_power failed the bad runs on every listed line"
 
-SIGNOFF_CHECKS := flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv handoff \
-                  hold-flat check-floorplan-hold hold-equiv hold-scan-shift
+SIGNOFF_CHECKS := flat-timing skew-check power-check route-check check-floorplan scan-shift fourstate equiv handoff
 
 .PHONY: signoff-runs
 signoff-runs: signoff-cpr_top
@@ -113,15 +112,14 @@ signoff-runs: signoff-cpr_top
 signoff:
 	$(MAKE) -j$(SIGNOFF_PARALLEL) signoff-runs
 	$(MAKE) -j1 $(SIGNOFF_CHECKS)
-	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log build/signoff/$(level)_eco.log) \
-	  $(foreach level,cpr_loop cpr_top,build/signoff/$(level)_hold.log)
+	tail -n 1 $(foreach level,$(LEVELS_SIGNOFF),build/signoff/$(level).log build/signoff/$(level)_eco.log)
 
 # The summaries of the whole runs and the flat timing table, as committed in
 # runs/reports/ with the run record.
 .PHONY: excerpts
 excerpts:
 	mkdir -p runs/reports
-	for level in $(LEVELS_SIGNOFF) $(addsuffix _eco,$(LEVELS_SIGNOFF)) cpr_loop_hold cpr_top_hold; do \
+	for level in $(LEVELS_SIGNOFF) $(addsuffix _eco,$(LEVELS_SIGNOFF)); do \
 	  [ -f build/signoff/$$level.log ] || continue; \
 	  { echo "Summary of the sign-off command's whole run of $$level (signoff run signoff/$$level.toml, as make signoff runs it), copied by make excerpts."; \
 	    echo; grep -v '^\(real\|user\|sys\)[[:space:]]' build/signoff/$$level.log | grep -v '^$$'; } > runs/reports/$${level}_signoff.txt; \
@@ -130,10 +128,6 @@ excerpts:
 	  echo "Worst slack in ps for each group of paths."; echo; cat build/flat/check.txt; } > runs/reports/flat_timing.txt
 	{ echo "Skew across the levels (make skew-check), copied by make excerpts."; echo; \
 	  cat build/flat/skew_check.txt; } > runs/reports/flat_skew.txt
-	{ echo "Flat timing across the hold revision's hierarchy (make hold-flat), copied by make excerpts."; \
-	  echo "Worst slack in ps for each group of paths."; echo; cat build/hold/flat/check.txt; } > runs/reports/hold_flat_timing.txt
-	{ echo "Skew across the hold revision's levels (make hold-flat), copied by make excerpts."; echo; \
-	  cat build/hold/flat/skew_check.txt; } > runs/reports/hold_flat_skew.txt
 
 # ============================================================================
 # Everything that runs on each landing
