@@ -166,7 +166,8 @@ Byte    Content
 2 to 5  data [7:0], [15:8], [23:16], [31:24]
 ======  ============================================================================
 
-Between two packets at least one idle byte (frame 0) is sent. The master keeps one packet
+Between two packets at least one idle byte (frame 0) is sent. The data of a byte with frame 0
+is ignored, and is free on ``ring_out_``. The master keeps one packet
 outstanding, and sends the next only after the response of the last has come out of
 ``ring_out_``. The status codes are listed below.
 
@@ -203,8 +204,15 @@ status 0 and its hop reduced by 6.
 Address 0x00 (ID) is answered in the ring domain. Every other address goes to the level's
 core register block over the clock-domain crossing. A request whose last byte reaches its
 node while the node sees the core in reset, or that is waiting when the node sees the reset,
-is answered at once with status 2. Unknown addresses give status 3. Every response leaves
-``ring_out_`` within 400 ``clk`` cycles of its request's first byte at ``ring_in_``.
+is answered at once with status 2. Unknown addresses give status 3.
+
+Every response has left ``ring_out_`` within 23 ``ring_clk`` periods and 10 ``clk`` cycles of
+the start of its request's first byte on ``ring_in_``, which is 99 ns at the nominal clocks.
+The ring part does not depend on the hop. It is 7 periods for the request's bytes and the
+node's request edge, 5 for the node registers that the request and the response pass between
+them, 5 for the acknowledge synchronizer and the change to sending, and 6 for the response
+bytes. The ``clk`` part is the request synchronizer and the loop partition's register block,
+up to 8 cycles, and up to 2 more when a row access meets a load and a write-back.
 
 6. Register map
 ===============
@@ -234,7 +242,7 @@ all    0x00  ID           read only                       {8'h43, 8'h50, KIND, R
 
 KIND is 0 at the top, 1 in a lane group and 2 in the loop partition. REVISION is 0x01 in
 every node of the base and rounding revisions. The counters saturate
-at 0xFFFF. CLIP_COUNT counts the cycles in which some active lane of the beat in stage 6 has
+at 0xFFFF. CLIP_COUNT counts the cycles in which some active lane of the group in stage 6 has
 a soft-symbol component clipped by the 8-bit saturation. The rows have no reset value, and a
 row that was never written reads an unknown value.
 
@@ -250,6 +258,12 @@ returns the count as it stands in that cycle, which includes every clip up to cy
 none from c+4 on. The clip of the beat on ``sym_in_data`` in cycle t falls in cycle t+6. The
 cycle of the access therefore starts 2 to 4 ``clk`` periods after the request edge, and that
 edge comes h+1 ring periods after the end of ring cycle k (16 ns for lane group 2).
+
+The same cycle holds for every register of the top and the lane groups. The loop partition's
+registers act one cycle later (c+3 or c+4), because its register block first registers the
+request, and a row, descriptor or STATE_VALID access waits one cycle more for each load or
+write-back cycle that it meets. GRANT_DROPS and BURSTS count a grant accepted in cycle c in
+cycle c+1, and CORRECTIONS counts a correction in the cycle of its update.
 
 LOOP_CTRL holds the fields below. Bit 2 is reserved in the base revision and carries the
 rounding mode after the rounding change.
@@ -311,14 +325,15 @@ During those cycles the following holds.
 * ``grant_ready`` is 0 and every output on ``sym_out_`` is 0.
 * The grant queue is emptied and L_prev is forgotten. The next grant has no gap condition.
 * Every burst accepted before the reset is dropped. Its beats that have not yet left
-  ``sym_out_`` never appear, and its write-back happens only if its cycle tA+10 came before
-  the reset.
+  ``sym_out_`` never appear, and its write-back happens only if its cycle tA+10 is not later
+  than the first reset cycle.
 * The state-valid register is cleared. Every ONU starts its next burst from identity taps
   and zero phase and frequency.
 * GRANT_DROPS, BURSTS, CLIP_COUNT and CORRECTIONS return to 0, LOOP_CTRL to 0x03 and ONU_SEL
   to 0.
 * The ring keeps running. ID requests are answered with status 1 and every other request
-  with status 2, and no register or row changes.
+  with status 2, and no register or row changes apart from that write-back and a ring
+  write already in flight (section 8).
 
 The descriptor and state rows and the row staging register keep their contents. Note that a
 grant accepted in the cycle in which ``rst_n`` falls or in the next one, before the internal
@@ -377,9 +392,10 @@ reset up to 3 ``ring_clk`` periods later, so a request that reaches its node in 
 may still be answered with status 2. Later requests are served.
 
 With ``ring_rst_n`` high from ring cycle r on, the internal ring reset is inactive from ring
-cycle r+4. A node takes a packet only when the byte before its first byte was idle and seen
-outside reset. The first packet may therefore start in ring cycle r+5. A packet whose first
-byte arrives earlier is ignored as a whole and gets no response.
+cycle r+4. A node takes a packet when the byte before its first byte was idle. The first
+packet may start in ring cycle r+4. ``ring_in_frame`` must be 0 in ring cycle r+3, because
+the reset clears each node's record of the previous byte. The bytes of a packet that runs
+into r+4 from an earlier cycle are otherwise taken as a new packet from r+4 on.
 
 7.5 Ports during reset
 ----------------------
@@ -472,8 +488,9 @@ outcome of every case in which two requests meet on one resource is listed below
      - No response. A write that the core had already seen lands, otherwise it is lost. The
        order is free.
    * - Write-back in flight when the core reset starts
-     - It lands if tA+10 comes before the first reset cycle, otherwise not. The state-valid
-       bit is cleared by the reset in either case.
+     - It lands if tA+10 is not later than the first reset cycle, otherwise not, because the
+       write-back strobe is registered before the reset. The state-valid bit is cleared by the
+       reset in either case.
 
 9. Lane group ports
 ===================
