@@ -328,44 +328,6 @@ floorplan and grid take either revision unchanged. In R15 the frozen check of th
 whole runs passed every item: 7 of 7 at the loop partition, where one clock-tree change is
 allowed and none was found, and 29 of 29 at the lane group and at the top.
 
-6.4 Frequency hold revision
----------------------------
-
-The frequency hold revision starts from the rounding revision and changes the loop partition
-in metal and vias alone, on its spare cells (specification, section 12). It adds the
-per-ONU frequency hold in DESC bit 30 (``f_hold``), writes DESC bit 31 to the descriptor
-store as 0, and returns 0x03 as the low byte of the loop node's ID. Its differences from the
-rounding revision are given below.
-
-==============================  =====================================  =====================================
-Item                            Rounding change                        Frequency hold revision
-==============================  =====================================  =====================================
-DESC bit 30                     stored and read back, no function      ``f_hold``: the ONU's bursts keep F
-                                (erratum)                              as loaded
-DESC bit 31                     stored and read back (erratum)         written as 0, reads 0
-Loop node ID                    0x43500201                             0x43500203
-Sources                         eco/rtl.patch and its three siblings   those, then eco/hold_rtl.patch,
-                                                                       hold_model.patch, hold_tb.patch
-                                                                       and hold_cases.patch
-                                                                       (``make hold-src``)
-Layout                          base with eco/rounding.tcl             rounding layout with eco/hold.tcl:
-                                                                       six spares wired, M1 to M4 and V1
-                                                                       to V3 re-cut, no cell changed
-==============================  =====================================  =====================================
-
-Software must write 0 to DESC bits 31:30 on the base and rounding revisions, since both store
-the bits and read them back. On the hold revision a burst of an ONU with ``f_hold`` set gets no
-integral term, so its F is written back as it was loaded. The bit is read at the burst's load,
-in cycle tB-7, like the other descriptor fields, and a DESC write during a burst applies from
-the ONU's next burst. Software tells the revisions apart by the loop node's ID (hop 5,
-address 0x00).
-
-The revision's lane group is the base one and its top the base top's layout, read with the
-hold revision's loop partition. ``make hold-layout`` builds its loop partition,
-``make hold-equiv`` proves the routed netlist equal to the patched RTL and ``make
-hold-scan-shift`` shifts a pattern through every chain. Its whole runs use
-signoff/cpr_loop_hold.toml and signoff/cpr_top_hold.toml, and the lane group's base run.
-
 7. Spare cells
 ==============
 
@@ -447,53 +409,35 @@ later change takes up therefore needs no new clock or scan wiring and is already
 A metal-only change of the loop partition cuts each input that it needs from its tie and joins
 it to its new net, and it takes output nets from the spares' open outputs. The rounding change
 of section 6 was not made that way. Its scripted stage adds cells of its own and leaves every
-spare in place (section 6.3). The frequency hold change was (section 6.4, and 7.4 below).
+spare in place (section 6.3). The frequency hold change of the specification's section 12
+was made that way on the release 1.2 layout.
 
-7.4 Spares after the frequency hold change
-------------------------------------------
+7.4 Spare stock
+---------------
 
-The frequency hold change uses six spare cells of the loop partition, listed below, and joins
-one input to the tie net ``spare_grid_17_low3``. The list is declared in eco/hold_spares.txt,
-and the floorplan check (``make check-floorplan-hold``) fails where a spare is wired into the
-logic without being declared there, or declared but not wired.
+No spare is used in either revision. The loop partition's stock by region is given below.
 
-=================  ========  ==================================================
-Spare              Cell      Function
-=================  ========  ==================================================
-spare_config_2_0   SDFHx1    f_hold register (clk, scan chain unchanged)
-spare_config_2_21  INVx2     f_hold from the register's QN
-spare_config_2_2   AO22x1    register input: load ? DESC bit 30 : f_hold
-spare_config_2_6   NAND2xp5  not (valid and not f_hold)
-spare_config_2_22  INVx2     valid and not f_hold, to the integral term gates
-spare_ring_0_2     AO22x1    ID term into data_q[1]
-=================  ========  ==================================================
-
-The spare stock left in the loop partition after the change is given below, as the floorplan
-check lists it on the hold revision's final DEF.
-
-=======  ========  ====  ======  ====  =====  =====  ===========  =====  =============
-Region   Clusters  Free  SDFHx1  AO22  NAND2  NOR2   AOI21,       INVx2  BUFx2, BUFx4,
-                                                     OAI21,                XOR2, TIEHI,
-                                                     AOI22                 TIELO
-=======  ========  ====  ======  ====  =====  =====  ===========  =====  =============
-grid     26        754   52      104   104    104    52 each      104    26 each
-filter   3         87    6       12    12     12     6 each       12     3 each
-config   3         82    5       11    11     12     6 each       10     3 each
-burst    2         58    4       8     8      8      4 each       8      2 each
-ring     2         57    4       7     8      8      4 each       8      2 each
-=======  ========  ====  ======  ====  =====  =====  ===========  =====  =============
-
-The tie net ``spare_grid_17_low3`` now holds 14 spare inputs and the first inverter of the
-DESC bit 31 chain, 15 loads against the limit of 16.
+=======  ========  =====  ======  ====  =====  =====  ===========  =====  =============
+Region   Clusters  Cells  SDFHx1  AO22  NAND2  NOR2   AOI21,       INVx2  BUFx2, BUFx4,
+                                                      OAI21,              XOR2, TIEHI,
+                                                      AOI22               TIELO
+=======  ========  =====  ======  ====  =====  =====  ===========  =====  =============
+grid     26        754    52      104   104    104    52 each      104    26 each
+filter   3         87     6       12    12     12     6 each       12     3 each
+config   3         87     6       12    12     12     6 each       12     3 each
+burst    2         58     4       8     8      8      4 each       8      2 each
+ring     2         58     4       8     8      8      4 each       8      2 each
+=======  ========  =====  ======  ====  =====  =====  ===========  =====  =============
 
 7.5 Next metal-only change
 --------------------------
 
-The next change of the loop partition follows the frequency hold change. Its sources are
-patches that apply after the hold ones, to a copy of the sources, with a case that fails on
-the revision before it and a self-test that shows the failure. Its stage is a script on the
-hold revision's routed database that names registers, SRAM pins and spares only, and traces
-every gate that it touches from them. It runs the steps of eco/hold.mk and tools/hold.mk:
+The next change of the loop partition starts from the rounding revision's routed database.
+Its sources are patches that apply after the rounding ones, to a copy of the sources, with a
+case that fails on the revision before it and a self-test that shows the failure. Its stage
+is a script on that database that names registers, SRAM pins and spares only, and traces
+every gate that it touches from them. The frequency hold change's files (eco/hold.mk and
+tools/hold.mk, which run at commit bea9990) show the steps:
 
 1. Wire the spares and write the plan of every pin that leaves or joins a net.
 2. Cut the old wires of each net that loses a pin back to the next junction, never on M5 or
@@ -503,10 +447,10 @@ every gate that it touches from them. It runs the steps of eco/hold.mk and tools
    become places kept clear in the next round.
 4. Run the base flow's final stage, stream, extraction, views and timing.
 
-The checks are the same as the hold revision's: the bench of the patched RTL, the
+The checks are those of the frequency hold change: the bench of the patched RTL, the
 equivalence proof with the used spare flops named after their registers, the scan shift,
 the floorplan check with the used spares declared, and whole runs with a ``[frozen]`` table
-against the hold revision's final DEF that keeps ``base_layers``, ``clock_tree``,
+against the rounding revision's final DEF that keeps ``base_layers``, ``clock_tree``,
 ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and holds M5, V4, V5 and
 M6. The top is read again with the new partition and keeps everything.
 
@@ -554,16 +498,16 @@ algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the 
 ==================
 
 ``make handoff`` gathers the files of each revision and level into
-build/handoff/REVISION/LEVEL/ (REVISION ``base``, ``eco`` for the rounding change or ``hold``
-for the frequency hold revision) and ends with a SHA256SUMS file
+build/handoff/REVISION/LEVEL/ (REVISION ``base``, or ``eco`` for the rounding change) and ends
+with a SHA256SUMS file
 over all of them. The files of each level are listed below. None of them is committed.
 
 ================================  ==================================================
 File                              Source
 ================================  ==================================================
 LEVEL.odb                         routed database (build/flow/LEVEL/final.odb; the
-                                  revisions' loop partitions from build/eco/flow/
-                                  and build/hold/flow/)
+                                  rounding revision's loop partition from
+                                  build/eco/flow/)
 LEVEL.def                         the revision's top only: its routed layout with the
                                   revised loop partition, in place of a database
 LEVEL.gds                         GDS with the partitions' and cells' layouts merged

@@ -962,113 +962,17 @@ term for the same errors, and F stays at 21 units (110 Hz) once every PE is insi
 the model's rounding set to the base revision (``make eco-selftest``) the case fails its rest
 check, because the second ONU's F then moves 16 times up and 10 times down in its last burst.
 
-12. Frequency hold change (metal-only ECO)
-==========================================
+12. Frequency hold change
+=========================
 
-12.1 Frequency hold
--------------------
-
-An ONU whose laser is locked to a reference needs no frequency tracking, and on low-SNR 64QAM
-bursts decision-directed errors walk its frequency word away from the calibrated value. The
-third revision of the block, the frequency hold revision, adds a per-ONU hold in bit 30 of
-the descriptor (``f_hold``). The bit is stored with the row and read back. It is read at the
-burst's load with the other descriptor fields, in cycle tB-7, and holds for the whole burst.
-While the burst in flight has it set, the integral term of every update is 0, so F keeps its
-loaded value and is written back unchanged. The proportional term, the frequency step of the
-phase accumulator, the group offsets, the quadrant corrections and the tap update run as
-before. An ONU with no valid state starts from F = 0 and keeps it.
-
-Bit 31 of the descriptor is reserved. The revision writes it to the descriptor store as 0, so
-it reads 0. The base and rounding revisions store bits 31:30 as written and return them,
-where the interface gives them as not stored (erratum, interface section 6). No earlier case
-wrote those bits. The loop partition's ring node returns 0x03 as the low byte of its ID in
-this revision, so that software can tell it apart, since bit 30 reads back on the older
-revisions too. The top's and lane groups' nodes keep 0x01, as their layouts do not change.
-
-12.2 Sources of the revision
-----------------------------
-
-The revision starts from the rounding revision. ``make hold-src`` copies the frozen sources to
-build/hold/src, applies the rounding patches of section 11.3 and then the patches below, and
-requires the copy's cases to equal what its patched generator writes.
-
-=====================  ====================================================================
-Patch                  Content
-=====================  ====================================================================
-eco/hold_rtl.patch     f_hold register in the burst configuration, integral term gated in
-                       the loop filter, descriptor bit 31 written as 0, node revision byte
-eco/hold_model.patch   hold mode of the model (``--rounding-revision`` turns it off), case
-                       hold_frequency and its check
-eco/hold_tb.patch      revision byte of the loop node in the bench's own ID checks
-eco/hold_cases.patch   case hold_frequency, and the loop node's ID in ring_traffic
-=====================  ====================================================================
-
-With ``f_hold`` clear the patched generator writes every other case as the rounding revision's
-does, except for the read-backs that the change defines. Only ring_traffic changes, where the
-loop node's ID reads 0x43500203. ``make hold-bench`` runs every case on the patched RTL through
-the sign-off command's bench with the loop partition's limits. The case hold_frequency
-follows dr10_carry in one run, so the bench keeps to twelve runs.
-
-12.3 Case hold_frequency
-------------------------
-
-Two ONUs (0xF1 held, 0xF2 free) share one carrier and start from the same state, with F
-calibrated to the carrier. The descriptor of 0xF1 is written with bits 31:30 set, and reads
-back with bit 30 set and bit 31 at 0. In the first two bursts of 0xF1, F keeps its loaded
-value in every update, although the integral term would have stepped, and STATE_C_HI reads
-the loaded value after each. F of 0xF2 moves in both of its bursts. A DESC write that clears
-the hold lands during the second burst of 0xF1, which keeps its hold, and F moves in its
-third burst. A third ONU (0xF3) holds with no valid state, and its F stays 0. A DESC read
-during its burst checks that the hold is taken at load, not from the read data of the
-descriptor store. The IDs of the top, a lane group and the loop node are read at the end.
-With the model set to the rounding revision (``make hold-selftest``) the case fails its check,
-because F of 0xF1 then moves in its first burst.
-
-12.4 Metal-only layout
-----------------------
-
-The change is made on the rounding revision's routed loop partition in metal and vias alone.
-No cell is added, removed, moved, resized or swapped, the fill and the clock tree stay, and
-M5, V4, V5 and M6 stay as they are. The change's wires and vias lie in M1 to M4 and V1 to V3,
-and every other net keeps its wires. The spare flip-flop that takes ``f_hold`` is already a
-sink of ``clk`` and on a scan chain (section 8.5). The logic maps onto the spare cells below.
-
-=================  ============  ===========================================================
-Spare              Cell          Function
-=================  ============  ===========================================================
-spare_config_2_0   SDFHx1        f_hold register, QN out
-spare_config_2_21  INVx2         f_hold from QN
-spare_config_2_2   AO22x1        load ? descriptor bit 30 : f_hold (register input)
-spare_config_2_6   NAND2xp5      not (valid and not f_hold)
-spare_config_2_22  INVx2         valid and not f_hold
-spare_ring_0_2     AO22x1        data_q[1] input or the ID load term (revision byte 0x03)
-=================  ============  ===========================================================
-
-In the loop filter, the beat's valid flag reaches the integral term registers through three
-gates that serve nothing else, which take valid and not held in its place. Descriptor bit 31
-is written from a pair of inverters that drives only that SRAM input. The pair's first input
-is joined to a tie net of the nearest grid cluster, so the pair's own wires stay. The ID word
-is loaded into data_q when the address is 0 and no byte is being absorbed. That term is the
-one gate that data_q[0] has and data_q[1] lacks, and an AO22 adds it to data_q[1] under the
-same load enable.
-
-The stage (eco/hold.tcl) wires the spares on the routed database and lists every pin that
-leaves or joins a net. The old wires of a net that loses a pin are cut back to the next
-junction, but never on M5 or above. A cut stops below a held via and keeps the wire that the
-via lands on, because the landing alone is below the minimum area. The changed nets are then
-routed in a scratch session on M2 to M4 (eco/hold_route.tcl). There every other net is
-frozen as special wiring, and a net that gains pins keeps only its new pins, routed to its
-old wires below M5. The new wires are spliced into the layout and the full rule check is run.
-Rule markers of a round become places to keep clear in the next, up to three rounds. The
-base flow's final stage, stream, extraction and views follow, as for the rounding revision.
-
-12.5 Spare stock after the change
----------------------------------
-
-The change uses six of the loop partition's 1,044 spare cells (36 clusters of 29), five in
-config cluster 2 and one in ring cluster 0, and joins one input to a tie net of grid cluster
-17. Every other cluster of the filter, config, burst and ring regions is untouched, and the
-floorplan check lists the remaining stock by region (``make check-floorplan-hold``).
+The frequency hold change adds a per-ONU hold of the frequency word in descriptor bit 30 and
+returns 0x03 as the low byte of the loop partition's node ID. It was made in metal and vias
+alone on the spare cells of the release 1.2 layout of the loop partition, at commit bea9990
+(runs/r17_frequency_hold.rst). The loop partition has since been laid out again from RTL whose
+descriptor store writes and reads bits 31:30 as 0, and the change's wiring does not apply to
+the new layout. It is therefore not one of the revisions that ``make`` builds. Its patches,
+metal-only stage and sign-off configurations (eco/hold*, tools/hold.mk, designs/\*_hold.json
+and signoff/\*hold\*.toml) stay in the tree and run at that commit.
 
 13. Size and sign-off levels
 ============================
@@ -1089,8 +993,8 @@ cpr_loop         52,367 plus four SRAMs          signoff/cpr_loop.toml
 cpr_top          7,736 of its own                signoff/cpr_top.toml
 ===============  ==============================  ===============================
 
-The rounding change and the frequency hold change have their own configurations for the
-loop partition and the top, with the same limits, a frozen table and their own targets.
+The rounding change has its own configurations for the three levels, with the same limits, a
+frozen table and its own targets.
 
 14. References
 ==============

@@ -19,19 +19,15 @@ the loop partition in doc/images/).
 |---|---|---|
 | base | the frozen design, built by `make` from rtl/ | round to nearest, ties away from zero |
 | ECO | the base with eco/rtl.patch, on the base layout by the scripted stage eco/rounding.tcl | selected by LOOP_CTRL bit 2 (`round_zero`, reset 0 = base rounding); 1 rounds toward zero |
-| hold | the ECO revision with eco/hold_rtl.patch, on the ECO layout by the metal-only stage eco/hold.tcl | as the ECO revision; DESC bit 30 (`f_hold`) holds an ONU's frequency word |
 
 Only the loop partition differs: the ECO adds 121 cells beside the loop control register and
 the rounding registers and moves or resizes none. The lane group and the top keep their base
-databases (doc/specification.rst, section 11; doc/integration.rst). The hold revision wires
-six spare cells of the ECO layout in M1 to M4 and V1 to V3 alone, changes no cell and keeps
-M5 and above (doc/specification.rst, section 12).
+databases (doc/specification.rst, section 11; doc/integration.rst).
 
-Errata of the base and ECO revisions: the descriptor store keeps DESC bits 31:30 as written
-and returns them on a read, where the interface gives them as not stored and reading 0.
-Software must write 0 to those bits there. The hold revision stores bit 30 as `f_hold` and
-writes bit 31 as 0. Its loop node returns 0x43500203 as its ID, against 0x43500201 on the
-older revisions.
+The frequency hold change (DESC bit 30 `f_hold`, made in metal on the spares of the release 1.2
+layout) is not built here. Its patches, metal-only stage and sign-off configurations stay in
+eco/hold*, tools/hold.mk, designs/ and signoff/, outside the build and CI, and run at commit
+bea9990 (doc/specification.rst, section 12; runs/r17_frequency_hold.rst).
 
 Every level carries clusters of spare cells for later metal-only changes of the loop: two scan
 flops, AO22, NAND2, NOR2, AOI and OAI gates, an XOR2, inverters, two buffer drives and tie
@@ -83,27 +79,6 @@ takes in the new partition). Its routed netlist is proved equal to the patched R
 (`make eco-equiv`), and its scan chains shift (`make eco-scan-shift`). The rounding change
 adds its own cells and leaves the spare cells in place.
 
-## Frequency hold revision
-
-| Figure | Limit | Loop partition | Top | Run |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R17 |
-| Setup at SS, hold | 0 ps | +4.08 ps, +9.56 ps | +38.80 ps, +1.71 ps | R17 |
-| Cells added, removed, moved, resized | 0 | 0 | 0 | R17 |
-| Frozen items kept (M5, V4, V5, M6, base layers, clock tree, placement, pins) | all | 11 of 11 | 29 of 29 | R17 |
-| Spare cells used | - | 6 of 1,044 (config cluster 2, ring cluster 0) | none | R17 |
-| Layers re-cut | M1 to M4, V1 to V3 | M2, M3, M4, V1, V2, V3 (21 nets, 112 um of new wire) | none | R17 |
-
-The revision's loop partition is the ECO revision's routed layout with the metal-only stage
-(eco/hold.tcl, eco/hold_wires.py, eco/hold_route.tcl), its lane group the base one, and its
-top the base top's layout read with the hold revision's loop partition. Its routed netlist is
-proved equal to the patched RTL (`make hold-equiv`), its scan chains shift
-(`make hold-scan-shift`), and the floorplan check is told the spares that it uses
-(`make check-floorplan-hold`). The figures above come from its whole runs on the working build
-of R15 (runs/r17_frequency_hold.rst), which ran with `--record` and added their rows to
-runs/signoff.csv without changing any other row. Flat timing across its hierarchy gives func SS setup +10.03 ps and FF hold
-+6.72 ps, and the skew check passes at every crossing (`make hold-flat`).
-
 ## Status
 
 One `make signoff SIGNOFF_RECORD=--record SIGNOFF_PARALLEL=2` from a clean checkout of
@@ -145,13 +120,6 @@ Weaknesses found and left:
   is, and power recovery in a rebuild was not tried (runs/r18_slvt_share.rst, finding R5-2).
 - The lane group's 15 ps port margin in its repairs ahead of detailed routing was derived
   from one group of paths (``grad_g``).
-- The hold case does not combine the hold with LOOP_CTRL bit 2, nor a core reset during a
-  held burst. The sign-off command's mutant draw put no mutant in the hold logic; three faults
-  planted by hand (the ECO revision's RTL, a hold stuck at 1, a hold taken from the live read
-  data) each fail the case.
-- In the hold stage's scratch routing the new wires see every other net, but of their own
-  net's old wires only those below M5 within 2 um of the nearest one; the full rule check
-  after the splice covers the rest, and found none.
 - That the rounding change would fit in about twelve clusters is still an estimate by count.
 - The loop partition's clock buffers stand where the tree builder put them, some mid-way
   between supply straps; its drop is 0.36% (VDD) against a 1.5% share.
@@ -199,20 +167,17 @@ mutant checks for every level, places and routes every level at full size, holds
 to the floorplan and scan targets and the routed slack, rule and SLVT figures to the open list,
 proves each level's routed netlist equal to the RTL, shifts a pattern through every scan chain,
 runs the sign-off command's early checks on each placed level, and runs the ECO revision's
-layout stage on the routed loop partition and the hold revision's metal-only stage on the ECO
-layout, each with its equivalence proof and scan shift. Each of
+layout stage on the routed loop partition with its equivalence proof and scan shift. Each of
 the project's own checks is first run on a bad input in tests/cases/ and must fail there.
 
 `make signoff` rebuilds every level from a clean checkout to GDS and its views, and runs the
 sign-off command's whole runs side by side wherever one does not read another: the lane group
-and loop partition of the base and ECO revisions and the hold revision's loop partition, then
-each revision's top once its partitions have passed (the hold revision's top reads the base
-lane group's run). It then runs the flat timing across the hierarchy, the skew check, the IR
+and loop partition of the base and ECO revisions, then
+each revision's top once its partitions have passed. It then runs the flat timing across the hierarchy, the skew check, the IR
 drop summed over the levels and the SRAM power check, the route and floorplan checks, scan
-shift, the four-state simulation and the equivalence proofs, the hold revision's flat timing,
-skew, floorplan, proof and scan shift, and gathers the hand-off. From a clean checkout with
+shift, the four-state simulation and the equivalence proofs, and gathers the hand-off. From a clean checkout with
 `SIGNOFF_PARALLEL=2` it took 3 h 0 min on 15 cores for the two revisions of R15, with up to
-28.1 GB of memory; the hold revision adds two whole runs (about 30 and 95 minutes in R17); the default runs four whole runs at a time, which took 2 h 50 min in R14 with up to
+28.1 GB of memory; the default runs four whole runs at a time, which took 2 h 50 min in R14 with up to
 45.7 GB of memory and 0.8 GB of swap. `make handoff` gathers, for each
 revision and level, the routed database, GDS, LEF, Liberty at SS, TT and FF, routed netlist,
 SPEF for each corner and both modes' constraints in build/handoff/REVISION/LEVEL/, with the
@@ -221,8 +186,6 @@ top's own abstracts for the chip top (doc/integration.rst, section 10).
 and `make bench` runs the bench alone in Verilator. `make eco-bench` runs the bench of the
 rounding change on a patched copy of the sources, and `make eco-layout` writes the ECO
 revision's loop partition into build/eco/flow/cpr_loop/ (`make eco-equiv` proves it).
-`make hold-bench`, `make hold-layout` and `make hold-equiv` do the same for the hold revision
-in build/hold/, and `make hold-picture` draws its changed nets (doc/images/cpr_loop_hold.png).
 
 The project's own checks cover what the sign-off command does not measure: the floorplan and
 scan plan (scripts/check_floorplan.py), the routed slack, rule markers and SLVT share
@@ -244,7 +207,7 @@ names, with their versions and the step each one runs.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level bench, four-state bench, SRAM simulation models |
 | tests/cases/ | generated bench cases, and hand-written bad inputs of the floorplan, route, flat timing, skew, clip window and power checks |
-| eco/ | the rounding change and the frequency hold change: RTL, model, bench and case patches, applied to a copy by `make eco-src` and `make hold-src`, and their layout stages |
+| eco/ | the rounding change: RTL, model, bench and case patches, applied to a copy by `make eco-src`, and its layout stage; the frequency hold change's files, which run at commit bea9990 |
 | constraints/ | SDC by level and mode |
 | flow/ | layout stages and settings |
 | tools/ | tool command lines, synthesis script, versions |
