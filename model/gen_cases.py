@@ -880,12 +880,41 @@ def check_unwrap_enable(case):
     assert consistent == UNWRAP_LEAD_PILOTS + UNWRAP_PILOTS, "unwrap enable: pilot beats"
 
 
+# Descriptor written with the reserved bits 31:30 set. The store must drop both, so the read
+# right after the write and the one after the stream return the plain word, and the ONU's burst
+# runs on the plain fields.
+RESERVED_ONU = 0x81
+DESC_RESERVED = 0xC0000000
+
+
+def describe_reserved(case, onu, descriptor):
+    case.select(SETUP, onu)
+    case.op(SETUP, True, cpr.HOP_LOOP, cpr.DESC, descriptor.word() | DESC_RESERVED)
+    case.op(SETUP, False, cpr.HOP_LOOP, cpr.DESC)
+    case.descriptors[onu] = descriptor
+    case.checks.append(check_reserved_descriptor)
+
+
+def check_reserved_descriptor(case):
+    word = case.descriptors[RESERVED_ONU].word()
+    reads = [result for op, result in zip(case.ops, case.results)
+             if op.hop == cpr.HOP_LOOP and op.address == cpr.DESC and not op.write]
+    assert word & DESC_RESERVED == 0 and len(reads) == 2, "reserved descriptor: reads"
+    for result in reads:
+        assert (result.status, result.data) == (cpr.STATUS_DONE, word), \
+            f"reserved descriptor: read {result.data:#010x}, plain word {word:#010x}"
+
+
 def case_dr8_registers():
     case = Case("dr8_registers", 108, 2600)
     case.op(SETUP, True, cpr.HOP_LOOP, cpr.LOOP_CTRL, 0xFD)
     case.op(SETUP, False, cpr.HOP_LOOP, cpr.LOOP_CTRL)
     for onu in (0x80, 0x81, 0x82):
-        case.describe(onu, DEFAULT_16QAM._replace(seed=onu * 7, error_mode=onu & 1))
+        descriptor = DEFAULT_16QAM._replace(seed=onu * 7, error_mode=onu & 1)
+        if onu == RESERVED_ONU:
+            describe_reserved(case, onu, descriptor)
+        else:
+            case.describe(onu, descriptor)
     half_turn = Channel(gain=0.9, phase=math.pi, snr_db=24)
 
     # unwrap on, LMS off
@@ -917,6 +946,7 @@ def case_dr8_registers():
     case.select(AFTER, 0x81)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_C_LO)
+    case.op(AFTER, False, cpr.HOP_LOOP, cpr.DESC)
     case.select(AFTER, 0x80)
     case.op(AFTER, False, cpr.HOP_LOOP, cpr.STATE_VALID)
     register_decode(case)
