@@ -292,11 +292,13 @@ listed below.
        (cpr_loop_regs.sv passes the write word to the descriptor SRAM whole), while the
        interface gives them as not stored, reading 0, and the model masks them. No case wrote
        those bits, so no run saw it.
-     - Listed as an erratum of the base and rounding revisions in the interface and the README
-       (software writes 0 there); those revisions are not rebuilt. The frequency hold revision
-       stores bit 30 as ``f_hold`` and writes bit 31 to the SRAM as 0.
-     - ``+case=hold_frequency`` on the hold revision (``make hold-bench``), and its whole run
-     - closed in the hold revision; open as an erratum of base and rounding
+     - The register block writes bits 31:30 to the descriptor SRAM as 0 and returns 0 there on
+       a read, in the base RTL and so in both revisions. The other registers return only
+       their fields. The loop partition of both revisions was laid out again (R19).
+     - ``+case=dr8_registers`` writes DESC of ONU 0x81 with bits 31:30 set, reads it back at
+       once and after the stream, and runs the ONU's burst, on both revisions. It fails on the
+       descriptor store of commit bea9990
+     - passes
    * - R5-2
      - minor
      - The loop partition's SLVT share rose from 27.6% (R14) to 31.0% (R15), a point from the
