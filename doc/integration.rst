@@ -457,21 +457,44 @@ M6. The top is read again with the new partition and keeps everything.
 8. Known limits
 ===============
 
-The carrier offset range is stated in the specification (section 6.9). All four lanes of a
-group share one phase, so the outer lanes drift apart as the offset grows. The limit is a
-symbol error rate of 1e-3 over the 1,984 data symbols in the second half of a 4,095-symbol
-burst, and it is met within the ranges below.
+The carrier offset range is derived in the specification (section 6.9). The limit is a symbol
+error rate of 1e-3 over the 1,984 data symbols in the second half of a 4,095-symbol burst. The
+target range is +-75 MHz at 16QAM (Es/N0 24 dB) and +-60 MHz at 64QAM (30 dB), and a first
+burst does not meet it. From its start at acc = F = 0 the loop filter acquires only a small
+frequency offset, later bursts of the ONU load the F that the one before wrote back and miss
+as well, and the block has no frequency acquisition aid.
 
-=========  ===============  ==================
-Format     Es/N0            Carrier offset
-=========  ===============  ==================
-16QAM      24 dB            +-75 MHz
-64QAM      30 dB            +-60 MHz
-=========  ===============  ==================
+For an ONU whose carrier offset f has been calibrated, software presets the state over the
+ring before the ONU's first burst, while no grant of the ONU is queued. It writes the ONU to
+ONU_SEL, identity taps to rows A and B (STATE_A_LO 0x00004000, STATE_A_HI 0, STATE_B_LO 0,
+STATE_B_HI 0x00004000), acc = 0 to STATE_C_LO and the frequency word
+``round(f / 22.4 GHz x 2^32) mod 2^32`` to STATE_C_HI, and then 1 to STATE_VALID. Each
+write-back carries the state on to the next burst.
 
-64QAM misses the limit at 24 dB even without offset. At 0.5 and 1 GHz of offset (finding
-DR-5) the taps converge but the symbol error rate in the second half of the burst is 0.019
-and 0.405 (signoff/pending). Both SRAM views are typical only, so every SRAM timing and power
+The ranges met from a first burst and with that preset are given below (``make model-check``,
+specification section 6.9). They are measured with descriptor sp 2, si 5, mu_p 2, mu_d 8,
+err_mode 0, samples at 0.62 of the slicer scale and the carrier 0.5 rad from acc at the start
+of each burst.
+
+=========  ===============  ===============================  ==================
+Format     Es/N0            Start of the first burst         Carrier offset
+=========  ===============  ===============================  ==================
+16QAM      24 dB            state-valid 0                    +-1.25 MHz
+64QAM      30 dB            state-valid 0                    +-0.25 MHz
+16QAM      24 dB            preset, F within 0.25 MHz        +-45 MHz
+64QAM      30 dB            preset, F within 0.1 MHz         +-35 MHz
+=========  ===============  ===============================  ==================
+
+With the carrier's start phase at random, 10 of 96 first bursts at 16QAM and 20 of 96 at 64QAM
+miss the limit even without offset, most of them starting 2.2 to 3.0 rad from acc
+(``make model-check``, listed). 64QAM misses the limit at 24 dB even
+without offset. At 0.5 and 1 GHz of offset (finding DR-5, 16QAM at 24 dB, same descriptor and
+sample level) a first burst ends with -10.3 and -12.7 dB of crosstalk and an SER of 0.985 and
+0.977 in its second half. With F preset the taps converge, and the SER is 0.404 and 0.399. These
+misses, the target edges from a first burst and with F preset, the first bursts with random
+start phases and the lane spread at the edges (2.25 lane steps against 2.2) are the algorithm
+rows of signoff/pending
+(``make model-check``). Both SRAM views are typical only, so every SRAM timing and power
 figure is an estimate.
 
 9. Open items

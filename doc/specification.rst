@@ -458,9 +458,9 @@ therefore lags by j F, where F is the carrier phase step of one symbol (0.028 ra
 100 MHz of offset). The taps are trained on the pilot lane while the phase detector weighs
 every data lane, so the settled phase lies between the pilot lane and the middle of the
 group. When the pilots fall in the first or last lane of a group, the farthest lane is up to
-2.1 F from the settled phase (offset range lane spread check), against 1.5 F for a phase
-centred on the group. The range below is derived with 2.2 F, which is 0.062 rad for every
-100 MHz.
+2.25 F from the settled phase at the target edges below (offset range lane spread check, over
+the bursts with F preset), against 1.5 F for a phase centred on the group. The target range
+is derived with 2.2 F, which is 0.062 rad for every 100 MHz.
 
 Without noise, the corner points of 64QAM cross a decision boundary at 0.134 rad and those of
 16QAM at 0.295 rad, which the farthest lane reaches at 218 and 477 MHz. The SNR is Es/N0 of
@@ -474,28 +474,73 @@ of the limit, because the limit allows one error in a half burst.
 
 The limit is an SER of at most 1e-3 over the 1,984 data symbols in the second half of a
 4,095-symbol burst, where a symbol is in error when any of its four components is decided
-wrong. The derivation and the stated range are given in the table below (standard
-deviation per component in slicer units).
+wrong. The derivation and the target range are given in the table below (standard deviation
+per component in slicer units, at the slicer).
 
 =========  ======  =========  ============  ==================  ==============  ============
-Format     SNR     Std. dev.  Noise-free    Held 3.2 std. dev.  Steady state,   Stated range
+Format     SNR     Std. dev.  Noise-free    Held 3.2 std. dev.  Steady state,   Target range
                               crossing      from the boundary   2.2 F
 =========  ======  =========  ============  ==================  ==============  ============
 16QAM      24 dB   4.5        0.295 rad     0.169 rad           274 MHz         +-75 MHz
 64QAM      30 dB   2.3        0.134 rad     0.074 rad           120 MHz         +-60 MHz
 =========  ======  =========  ============  ==================  ==============  ============
 
-The stated range is lower than the steady-state figure because a first burst starts from
-identity taps and must settle within the first half of the burst. Settling takes longer as
-the offset grows, and a few bursts stall with rising crosstalk until a late quadrant
-correction. The offset range edge checks run 96 bursts at plus and minus each stated edge,
-from identity taps with the pilots in every lane position of a group, and all of them meet
-the limit. At the edge the farthest lane's corner points still lie 6.1 (16QAM) and 5.1
-(64QAM) standard deviations from the boundary, so acquisition and not the lane spread sets
-the range. The same bursts at 1.5 times the edges (112 and 90 MHz) give one miss in 96 for
-each format, and at twice the edges 4 and 25 misses in 96 (``check_algorithm.py
---edge-scale 1.5`` and ``2``). The DR-5 runs at 0.5 and 1 GHz lie beyond both ranges and
-miss the limit.
+The block does not meet the target range from a first burst. A first burst starts from
+identity taps and acc = F = 0 (section 7.1), and from there the loop filter acquires only a
+small frequency offset. Later bursts of the ONU load the F that the one before wrote back and
+miss as well (runs/r20_offset_acquisition.rst), and the block has no frequency acquisition
+aid. For an ONU whose offset f has been calibrated, software can preset its state over the
+ring before its first burst, while no grant of the ONU is queued (interface, section 8). The
+writes are as follows.
+
+1. ONU_SEL is written with the ONU.
+2. STATE_A_LO is written with 0x00004000 and STATE_A_HI with 0 (hxx = 1.0, hxy = 0).
+3. STATE_B_LO is written with 0 and STATE_B_HI with 0x00004000 (hyx = 0, hyy = 1.0).
+4. STATE_C_LO is written with 0, since the carrier phase is not known, and STATE_C_HI with
+   the frequency word ``F = round(f / 22.4 GHz x 2^32) mod 2^32``.
+5. STATE_VALID is written with 1.
+
+The ranges met from a first burst and with this preset are given below. Each is the largest
+offset tried at which all 96 bursts of the edge trains meet the limit, and the last column
+gives the nearest setting tried that misses. The edge trains of ``model/check_algorithm.py``
+hold bursts at plus and minus the offset with the pilots in each lane position of a group,
+descriptor sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples at 0.62 of the slicer scale,
+polarization turned by 0.3 rad with 0.4 rad of phase, and the carrier 0.5 rad from acc at the
+start of each burst. ``make model-check`` checks the ranges met, and
+``check_algorithm.py --edges`` with ``--preset-error`` gave the settings that miss
+(runs/r20_offset_acquisition.rst).
+
+=========  ======  ==========================  ==========  ====================================
+Format     SNR     Start of the first burst    Range met   Nearest setting that misses
+=========  ======  ==========================  ==========  ====================================
+16QAM      24 dB   state-valid 0               +-1.25 MHz  +-1.5 MHz, 94 of 96 bursts meet it
+64QAM      30 dB   state-valid 0               +-0.25 MHz  +-0.4 MHz, 95 of 96
+16QAM      24 dB   preset, F within 0.25 MHz   +-45 MHz    +-50 MHz with F exact, 95 of 96;
+                                                           F 0.5 MHz off at +-45 MHz, 94 of 96
+64QAM      30 dB   preset, F within 0.1 MHz    +-35 MHz    +-40 MHz with F exact, 94 of 96;
+                                                           F 0.15 MHz off at +-35 MHz, 93 of 96
+=========  ======  ==========================  ==========  ====================================
+
+At the target edges no first burst of the 96 meets the limit in either format. With F preset
+at the exact offset and acc = 0, 93 of 96 bursts meet it at 16QAM and 85 of 96 at 64QAM
+(``make model-check``, listed in signoff/pending). There the farthest lane's corner points
+still lie 6.1 (16QAM) and 5.1 (64QAM) standard deviations from the boundary, so acquisition
+and not the lane spread sets the ranges met.
+
+Every range above is measured with the carrier 0.5 rad from acc at the start of the burst.
+With the start phase of each burst drawn at random, first bursts miss the limit even without
+offset, 10 of 96 at 16QAM and 20 of 96 at 64QAM. Nine of the ten 16QAM misses start 2.2 to
+2.6 rad from acc in either direction, and the 64QAM misses start 2.2 to 3.0 or 0.8 to 1.1 rad
+from it (``make model-check``, checks offset range first burst with random phase, listed in
+signoff/pending). At the preset edges with F
+0.1 MHz off, 75 of 96 bursts meet the limit at 16QAM and 81 of 96 at 64QAM
+(``check_algorithm.py --edges 45 35 --preset-error 0.1 --random-phase 1``).
+
+The DR-5 runs at 0.5 and 1 GHz (16QAM at 24 dB, with the descriptor, sample level and start
+phase of the edge trains) lie beyond every range. From a first burst their taps end at -10.3
+and -12.7 dB of crosstalk, and the SER in the second half is 0.985 and 0.977. With F preset
+and acc = 0 the taps converge (-36.2 and -39.0 dB), and the SER is 0.404 and 0.399
+(``make model-check``).
 
 7. Bursts and state
 ===================
@@ -934,18 +979,19 @@ back 0x05 instead of 0x01, with the same outputs.
 
 Case eco_deadband shows the reason for the change, the dead-band effect of a rounded recursion
 (thesis on quantization law digital filters, section 1.5). Two ONUs have the same descriptor
-(64QAM, sp = 4, si = 12, LMS shifts of 15, which leave the taps at identity) and the same
-loaded state, one sine-table step behind a carrier phase of -0.7 rad and 5 units off in
-frequency. Each takes two bursts of 4,095 symbols with the same noise-free samples and no
-carrier offset. The first ONU runs with round to nearest. A LOOP_CTRL write of 0x07 starts
-during its second burst, which keeps its pairs, and the second ONU runs with rounding toward
-zero. At si = 12 the band of section 6.4 is 2,047 for round to nearest and 4,095 toward zero.
-The case fails unless the first ONU's frequency word moves at least four times each way in its
-last burst with every PE inside 4,095, and the second ONU's word moves in its first burst and
-never in its last.
+(64QAM, sp 4, si 12, mu_p 15, mu_d 15, err_mode 0, where LMS shifts of 15 leave the taps at
+identity) and the same loaded state, one sine-table step behind a carrier phase of -0.7 rad
+and 5 units off in frequency. Each takes two bursts of 4,095 symbols with the same noise-free
+samples at 1.0 of the slicer scale and no carrier offset. The first ONU runs with round to
+nearest. A LOOP_CTRL write of 0x07 starts during its second burst, which keeps its pairs, and
+the second ONU runs with rounding toward zero. At si = 12 the band of section 6.4 is 2,047 for
+round to nearest and 4,095 toward zero. The case fails unless the first ONU's frequency word
+moves at least four times each way in its last burst with every PE inside 4,095, and the
+second ONU's word moves in its first burst and never in its last.
 
-The table gives the case as the model writes it in ``make eco-src``. ``make eco-bench``
-matches its outputs cycle for cycle, and the F that it reads back after each ONU's last burst.
+The table gives the case as the model writes it in ``make eco-src``, with the descriptor
+above and noise-free samples at 1.0 of the slicer scale. ``make eco-bench`` matches its
+outputs cycle for cycle, and the F that it reads back after each ONU's last burst.
 
 ===================  =====  =================  =========  ================
 ONU, rounding        Burst  F steps, up/down   F at end   Largest abs(PE)

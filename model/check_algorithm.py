@@ -86,12 +86,17 @@ def rate(flags):
 
 class Report:
     def __init__(self):
+        self.checks = 0
         self.failures = 0
 
     def check(self, name, passed, figures):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {figures}")
+        self.checks += 1
         if not passed:
             self.failures += 1
+
+    def close(self):
+        print(f"{self.checks} checks run, {self.failures} failed")
 
 
 SER_LIMIT = 1e-3
@@ -210,25 +215,44 @@ def check_quadrant(report):
 
 
 def check_offsets(report):
-    case = gen_cases.case_dr5_offsets()
+    case = gen_cases.case_dr5_offsets(start="first")
     case.simulate()
     for index, offset in enumerate(gen_cases.OFFSETS):
-        burst, plan, sent = case.bursts[index]
         errors = symbol_errors(case, index)
         half = len(errors) // 2
-        history = tap_history(case, index)
-        matrix = effective_matrix(unit_taps(burst.final), plan.channel)
-        middle = complex_taps(history[len(history) // 2])[0]
-        final = complex_taps(history[-1])[0]
-        turn = math.degrees(np.angle(final / middle)) / (len(history) - len(history) // 2)
-        frequency = cpr.wrap(burst.final.frequency, 32) / 2 ** 32 * 22.4e9
-        lanes = lane_errors(case, index)
-        report.check(f"DR-5 taps converge at {offset / 1e9:.1f} GHz",
-                     crosstalk_db(matrix) < CROSSTALK_LIMIT,
-                     f"crosstalk {crosstalk_db(matrix):.1f} dB, tap turn {turn:+.3f} degrees per beat "
-                     f"in the second half, frequency word {frequency / 1e6:.2f} MHz")
+        crosstalk, figures = tap_convergence(case, index)
+        report.check(f"DR-5 taps converge at {offset / 1e9:.1f} GHz", crosstalk < CROSSTALK_LIMIT,
+                     figures)
         report.check(f"DR-5 symbol errors at {offset / 1e9:.1f} GHz", rate(errors[half:]) <= SER_LIMIT,
-                     f"SER second half {rate(errors[half:]):.4f}, by lane position in the group {lanes}")
+                     f"SER second half {rate(errors[half:]):.4f}, by lane position in the group "
+                     f"{lane_errors(case, index)}")
+
+    case = gen_cases.case_dr5_offsets(start="preset")
+    case.simulate()
+    for index, offset in enumerate(gen_cases.OFFSETS):
+        if offset == 0:
+            continue
+        errors = symbol_errors(case, index)
+        half = len(errors) // 2
+        crosstalk, figures = tap_convergence(case, index)
+        report.check(f"DR-5 taps converge at {offset / 1e9:.1f} GHz, F preset",
+                     crosstalk < CROSSTALK_LIMIT,
+                     f"{figures}, SER second half {rate(errors[half:]):.4f}, by lane position "
+                     f"in the group {lane_errors(case, index)}")
+
+
+def tap_convergence(case, index):
+    """Crosstalk at the end of burst index, and its figures."""
+    burst, plan, sent = case.bursts[index]
+    history = tap_history(case, index)
+    matrix = effective_matrix(unit_taps(burst.final), plan.channel)
+    middle = complex_taps(history[len(history) // 2])[0]
+    final = complex_taps(history[-1])[0]
+    turn = math.degrees(np.angle(final / middle)) / (len(history) - len(history) // 2)
+    frequency = cpr.wrap(burst.final.frequency, 32) / 2 ** 32 * BAUD
+    return crosstalk_db(matrix), (f"crosstalk {crosstalk_db(matrix):.1f} dB, tap turn {turn:+.3f} "
+                                  f"degrees per beat in the second half, frequency word "
+                                  f"{frequency / 1e6:.2f} MHz")
 
 
 def lane_errors(case, index):
@@ -246,15 +270,25 @@ def lane_errors(case, index):
 # Offset range
 # ------------------------------------------------------------------------------
 
-# name, offset edge and SNR of each modulation, derived in specification 6.9
+# name, target edge and Es/N0 of each modulation, derived in specification 6.9
 OFFSET_EDGES = {0: ("16QAM", 75e6, 24.0), 1: ("64QAM", 60e6, 30.0)}
+
+# ranges met from a first burst, and from a frequency word preset within the tolerance
+FIRST_BURST_EDGES = {0: 1.25e6, 1: 0.25e6}
+PRESET_EDGES = {0: 45e6, 1: 35e6}
+PRESET_TOLERANCE = {0: 0.25e6, 1: 0.1e6}
 FAR_LANE_LIMIT = 2.2
+RANDOM_PHASE_SEED = 1
 EDGE_START_LANES = (0, 5, 10, 15)
 EDGE_TRAINS = 12
 
 
-def offset_edge_case(modulation, offset, snr_db, train):
-    """Bursts at plus and minus the offset, with the pilots in each lane position of a group."""
+def offset_edge_case(modulation, offset, snr_db, train, preset_error=None, phases=None):
+    """Bursts at plus and minus the offset, with the pilots in each lane position of a group.
+
+    Each burst is its ONU's first (state-valid 0). With preset_error (Hz) each ONU is preset
+    instead to identity taps, acc 0 and F at the burst's offset plus preset_error. The carrier
+    starts at 0.5 rad, or at the given phase of each burst."""
     seed = 4000 + 100 * modulation + train
     case = gen_cases.Case(f"offset_edge_{modulation}_{train}", seed, 4000)
     plans = []
@@ -264,10 +298,11 @@ def offset_edge_case(modulation, offset, snr_db, train):
         frequency = sign * offset
         pilot_seed = (0xD00 + 29 * index + 7 * train) & 0xFFF
         case.describe(onu, gen_cases.DEFAULT_16QAM._replace(seed=pilot_seed, modulation=modulation))
-        case.preload(onu, cpr.identity_taps(), gen_cases.acc_word(0.5),
-                     gen_cases.frequency_word(frequency))
+        if preset_error is not None:
+            case.preload(onu, cpr.identity_taps(), 0, gen_cases.frequency_word(frequency + preset_error))
+        phase = 0.5 if phases is None else float(phases[index])
         channel = gen_cases.Channel(gain=gen_cases.BACKOFF, pol_angle=0.3, pol_phase=0.4,
-                                    phase=0.5, frequency=frequency, snr_db=snr_db)
+                                    phase=phase, frequency=frequency, snr_db=snr_db)
         plans.append((onu, 4095, lane0, channel))
     case.resize(gen_cases.burst_train(case, 20, plans))
     case.simulate()
@@ -289,38 +324,84 @@ def lane_phases(case, index):
     return phases
 
 
-def check_offset_range(report, scale=1.0):
+def edge_trains(modulation, offset, preset_error=None, phase_seed=None):
+    """Figures of the edge trains at one offset, and the lane spread of each burst that meets
+    the limit. A preset error takes each sign on half of the trains. With a phase seed the
+    carrier of each burst starts at a random phase."""
+    name, _, snr_db = OFFSET_EDGES[modulation]
+    misses = 0
+    settled = 0
+    worst = (0.0, "no errors")
     far_lanes = []
-    for modulation, (name, edge, snr_db) in OFFSET_EDGES.items():
-        offset = scale * edge
-        misses = 0
-        settled = 0
-        worst = (0.0, "no errors")
-        for train in range(EDGE_TRAINS):
-            case = offset_edge_case(modulation, offset, snr_db, train)
-            for index in range(len(case.bursts)):
-                burst, plan, sent = case.bursts[index]
-                errors = symbol_errors(case, index)
-                half = len(errors) // 2
-                late = rate(errors[half:])
-                misses += late > SER_LIMIT
-                early = np.flatnonzero(errors[:half])
-                settled = max(settled, int(early[-1]) + 1 if len(early) else 0)
-                frequency = plan.channel.frequency
-                pilot_lane = burst.start % cpr.LANES
-                where = f"{frequency / 1e6:+.0f} MHz, pilots in lane {pilot_lane}, train {train}"
-                if late > worst[0]:
-                    worst = (late, where)
-                if late <= SER_LIMIT:
-                    step = 2 * math.pi * abs(frequency) / BAUD
-                    far = max(abs(phase) for phase in lane_phases(case, index))
-                    far_lanes.append((far / step, far, f"{name} {where}"))
-        bursts = EDGE_TRAINS * 2 * len(EDGE_START_LANES)
-        report.check(f"offset range edge {name}", misses == 0,
-                     f"{bursts - misses} of {bursts} bursts at +-{offset / 1e6:.0f} MHz and "
-                     f"{snr_db:.0f} dB meet the limit, worst SER second half {worst[0]:.5f} "
-                     f"({worst[1]}), last error of the first half at data symbol {settled} "
-                     f"of {half}")
+    missed_phases = []
+    for train in range(EDGE_TRAINS):
+        error = None if preset_error is None else preset_error * (1 - 2 * (train & 1))
+        phases = None
+        if phase_seed is not None:
+            rng = np.random.default_rng([phase_seed, modulation, train])
+            phases = rng.uniform(-math.pi, math.pi, 2 * len(EDGE_START_LANES))
+        case = offset_edge_case(modulation, offset, snr_db, train, error, phases)
+        for index in range(len(case.bursts)):
+            burst, plan, sent = case.bursts[index]
+            errors = symbol_errors(case, index)
+            half = len(errors) // 2
+            late = rate(errors[half:])
+            misses += late > SER_LIMIT
+            if late > SER_LIMIT and phases is not None:
+                missed_phases.append(round(float(phases[index]), 1))
+            early = np.flatnonzero(errors[:half])
+            settled = max(settled, int(early[-1]) + 1 if len(early) else 0)
+            frequency = plan.channel.frequency
+            pilot_lane = burst.start % cpr.LANES
+            where = f"{frequency / 1e6:+.2f} MHz, pilots in lane {pilot_lane}, train {train}"
+            if late > worst[0]:
+                worst = (late, where)
+            if late <= SER_LIMIT and frequency:
+                step = 2 * math.pi * abs(frequency) / BAUD
+                far = max(abs(phase) for phase in lane_phases(case, index))
+                far_lanes.append((far / step, far, f"{name} {where}"))
+    bursts = EDGE_TRAINS * 2 * len(EDGE_START_LANES)
+    figures = (f"{bursts - misses} of {bursts} bursts at +-{offset / 1e6:.2f} MHz and {snr_db:.0f} dB "
+               f"meet the limit, worst SER second half {worst[0]:.5f} ({worst[1]}), last error of "
+               f"the first half at data symbol {settled} of {half}")
+    if phase_seed is not None:
+        figures += f", carrier phases at random, those of the misses {sorted(missed_phases)} rad"
+    return misses == 0, figures, far_lanes
+
+
+def preset_figures(error):
+    if not error:
+        return "F preset at the offset, acc 0"
+    return f"F preset {error / 1e6:.2f} MHz above and below the offset, acc 0"
+
+
+def check_offset_range(report, edges=None, preset_error=0.0, phase_seed=None):
+    """First bursts and ONUs preset to preset_error off the offset, at the stated edges or at
+    edges (Hz by modulation); at the stated edges also the ranges met."""
+    far_lanes = []
+    for modulation, (name, edge, _) in OFFSET_EDGES.items():
+        offset = edge if edges is None else edges[modulation]
+        passed, figures, _ = edge_trains(modulation, offset, None, phase_seed)
+        report.check(f"offset range edge {name}", passed, f"first bursts, {figures}")
+        passed, figures, spread = edge_trains(modulation, offset, preset_error, phase_seed)
+        report.check(f"offset range edge {name}, F preset", passed,
+                     f"{preset_figures(preset_error)}, {figures}")
+        far_lanes += spread
+        if edges is not None:
+            continue
+
+        passed, figures, _ = edge_trains(modulation, FIRST_BURST_EDGES[modulation])
+        report.check(f"offset range first burst {name}", passed, f"first bursts, {figures}")
+        error = PRESET_TOLERANCE[modulation]
+        passed, figures, _ = edge_trains(modulation, PRESET_EDGES[modulation], error)
+        report.check(f"offset range preset {name}", passed, f"{preset_figures(error)}, {figures}")
+
+        # A first burst's carrier phase is unknown, so it starts anywhere against acc 0.
+        passed, figures, _ = edge_trains(modulation, 0.0, None, RANDOM_PHASE_SEED)
+        report.check(f"offset range first burst {name}, random phase", passed,
+                     f"first bursts, {figures}")
+    if edges is not None:
+        return
 
     # bursts that miss the limit have no settled phase to measure from
     if not far_lanes:
@@ -329,8 +410,8 @@ def check_offset_range(report, scale=1.0):
     spread, far, where = max(far_lanes)
     report.check("offset range lane spread", spread <= FAR_LANE_LIMIT,
                  f"farthest lane {spread:.2f} lane steps ({far:.3f} rad) from the settled phase "
-                 f"({where}) over {len(far_lanes)} bursts that meet the limit, "
-                 f"limit {FAR_LANE_LIMIT}")
+                 f"({where}) over {len(far_lanes)} bursts at the edges with F preset that meet "
+                 f"the limit, limit {FAR_LANE_LIMIT}")
 
 
 def check_carry(report):
@@ -396,14 +477,23 @@ def expected_term(value, shift, toward_zero):
     return int(math.copysign(math.floor(abs(exact) + 0.5), exact))
 
 
+# Exit status 3 marks a failed check, since Python itself exits with 1 on an uncaught
+# exception and model-check must tell a crash from a failed check.
+FAILED = 3
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--edge-scale", type=float,
-                        help="run only the offset range checks, at this multiple of the edges")
+    parser.add_argument("--edges", type=float, nargs=2, metavar=("MHZ_16QAM", "MHZ_64QAM"),
+                        help="run only the offset range edge checks, at these offsets")
+    parser.add_argument("--preset-error", type=float, metavar="MHZ", default=0.0,
+                        help="with --edges, error of the preset frequency word")
+    parser.add_argument("--random-phase", type=int, metavar="SEED",
+                        help="with --edges, start each burst's carrier at a random phase")
     arguments = parser.parse_args()
 
     report = Report()
-    if arguments.edge_scale is None:
+    if arguments.edges is None:
         check_review2(report)
         check_quadrant(report)
         check_offsets(report)
@@ -411,9 +501,10 @@ def main():
         check_carry(report)
         check_rounding(report)
     else:
-        check_offset_range(report, arguments.edge_scale)
-    print(f"{report.failures} check(s) failed" if report.failures else "all checks passed")
-    return 1 if report.failures else 0
+        edges = {modulation: 1e6 * offset for modulation, offset in enumerate(arguments.edges)}
+        check_offset_range(report, edges, 1e6 * arguments.preset_error, arguments.random_phase)
+    report.close()
+    return FAILED if report.failures else 0
 
 
 if __name__ == "__main__":

@@ -531,13 +531,22 @@ def check_quarter_gap(case):
 OFFSETS = (0.0, 0.5e9, 1.0e9)
 
 
-def case_dr5_offsets():
+# Start states of the DR-5 bursts: "locked" at the channel's phase and offset (the bench case),
+# "first" with state-valid 0, and "preset" at acc 0 and the channel's offset.
+DR5_STARTS = ("locked", "first", "preset")
+
+
+def case_dr5_offsets(start="locked"):
+    assert start in DR5_STARTS
     case = Case("dr5_offsets", 105, 960)
     plans = []
     for index, offset in enumerate(OFFSETS):
         onu = 0x60 + index
         case.describe(onu, DEFAULT_16QAM._replace(seed=0x600 + 17 * index))
-        case.preload(onu, cpr.identity_taps(), acc_word(0.5), frequency_word(offset))
+        if start == "locked":
+            case.preload(onu, cpr.identity_taps(), acc_word(0.5), frequency_word(offset))
+        elif start == "preset":
+            case.preload(onu, cpr.identity_taps(), 0, frequency_word(offset))
         channel = Channel(gain=BACKOFF, pol_angle=0.3, pol_phase=0.4, phase=0.5, frequency=offset,
                           snr_db=24)
         plans.append((onu, 4095, 4 * index + 1, channel))

@@ -12,26 +12,66 @@ PYTHON         ?= python3
 # Model
 # ============================================================================
 
-# Every FAIL line of the algorithm checks must stand in signoff/pending under
-# its key (algorithm_ and the check's name in lower case, words joined by _).
+# The algorithm checks pass only when the script runs to its closing line,
+# "N checks run, M failed", with N and M as its PASS and FAIL lines count, and
+# exits 0 with no failure or 3 with any; any other status is a crash. Every
+# FAIL line must stand in the pending file under its key (algorithm_ and the
+# check's name in lower case, words joined by _), and every algorithm_ row
+# there must fail. The self-test runs this same
+# recipe on its bad case through MODEL_SCRIPTS and MODEL_PENDING.
+MODEL_SCRIPTS ?= model
+MODEL_PENDING ?= signoff/pending
+MODEL_OUT     ?= build/model/check_algorithm.txt
+
 model-check:
-	@mkdir -p build/model
-	cd model && $(PYTHON) check_algorithm.py > ../build/model/check_algorithm.txt || true
-	@cat build/model/check_algorithm.txt
-	@grep -q '^\(PASS\|FAIL\) ' build/model/check_algorithm.txt || { echo "no check ran"; exit 1; }
-	@status=0; \
-	while read -r verdict name; do \
+	@mkdir -p $(dir $(MODEL_OUT))
+	@status=0; (cd $(MODEL_SCRIPTS) && $(PYTHON) check_algorithm.py) > $(MODEL_OUT) || status=$$?; \
+	cat $(MODEL_OUT); \
+	ran=$$(grep -c '^\(PASS\|FAIL\) ' $(MODEL_OUT) || true); \
+	failed=$$(grep -c '^FAIL ' $(MODEL_OUT) || true); \
+	result=0; \
+	case $$status in \
+	  0) [ $$failed = 0 ] || { echo "exit status 0 with $$failed failed checks"; result=1; } ;; \
+	  3) [ $$failed != 0 ] || { echo "exit status 3 with no failed check"; result=1; } ;; \
+	  *) echo "check_algorithm.py stopped with exit status $$status"; result=1 ;; \
+	esac; \
+	[ "$$(tail -n 1 $(MODEL_OUT))" = "$$ran checks run, $$failed failed" ] || \
+	  { echo "no closing line for $$ran checks run, $$failed failed"; result=1; }; \
+	[ $$ran != 0 ] || { echo "no check ran"; result=1; }; \
+	: > $(MODEL_OUT).keys; \
+	while read -r name; do \
 	  key=algorithm_$$(echo "$$name" | sed 's/:.*//; s/[^A-Za-z0-9]\+/_/g; s/_$$//' | tr A-Z a-z); \
-	  if grep -q "^$$key[[:space:]]" signoff/pending; then echo "listed miss: $$key"; \
-	  else echo "unlisted failure: $$key"; status=1; fi; \
-	done < <(grep '^FAIL ' build/model/check_algorithm.txt | cut -d' ' -f1 --complement | sed 's/^/FAIL /'); \
-	exit $$status
+	  echo "$$key" >> $(MODEL_OUT).keys; \
+	  if grep -q "^$$key[[:space:]]" $(MODEL_PENDING); then echo "listed miss: $$key"; \
+	  else echo "unlisted failure: $$key"; result=1; fi; \
+	done < <(sed -n 's/^FAIL //p' $(MODEL_OUT)); \
+	while read -r key; do \
+	  grep -qx "$$key" $(MODEL_OUT).keys || { echo "listed but not failing: $$key"; result=1; }; \
+	done < <(grep -o '^algorithm_[A-Za-z0-9_]*' $(MODEL_PENDING) || true); \
+	exit $$result
+
+# The recipe must fail a script that prints a PASS and a listed FAIL line and
+# then raises.
+BAD_MODEL := tests/cases/model_check_bad
+
+.PHONY: model-check-selftest
+model-check-selftest:
+	@mkdir -p $(dir $(MODEL_OUT))
+	if $(MAKE) --no-print-directory model-check MODEL_SCRIPTS=$(BAD_MODEL) MODEL_PENDING=$(BAD_MODEL)/pending \
+	    MODEL_OUT=$(dir $(MODEL_OUT))model_check_bad.txt > $(dir $(MODEL_OUT))model_check_bad.log 2>&1; then \
+	  cat $(dir $(MODEL_OUT))model_check_bad.log; echo "model-check passed a script that stopped"; exit 1; \
+	fi
+	cat $(dir $(MODEL_OUT))model_check_bad.log
+	while read -r line; do \
+	  grep -qF "$$line" $(dir $(MODEL_OUT))model_check_bad.log || { echo "'$$line' not reported"; exit 1; }; \
+	done < $(BAD_MODEL)/expected.txt
+	echo "model-check failed the stopped script on every listed line"
 
 # The committed cases are exactly what the generator writes.
 check-cases:
 	rm -rf build/cases && mkdir -p build
 	$(PYTHON) model/gen_cases.py --root build/cases > build/cases.log
-	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad -x clip_window_bad -x skew_bad tests/cases build/cases
+	diff -r -q -x floorplan_bad -x route_bad -x flat_bad -x power_bad -x clip_window_bad -x skew_bad -x model_check_bad tests/cases build/cases
 
 # ============================================================================
 # Sign-off command
@@ -156,7 +196,7 @@ check-route-selftest:
 	done < $(BAD_ROUTE)/expected.txt
 	echo "check_route failed the bad routed level on every listed line"
 
-test: check-cases model-check fourstate signoff-bench check-floorplan-selftest check-route-selftest flat-timing-selftest skew-check-selftest power-check-selftest place check-floorplan route-check equiv-selftest equiv scan-shift-selftest scan-shift signoff-early
+test: check-cases model-check-selftest model-check fourstate signoff-bench check-floorplan-selftest check-route-selftest flat-timing-selftest skew-check-selftest power-check-selftest place check-floorplan route-check equiv-selftest equiv scan-shift-selftest scan-shift signoff-early
 
 ci: test
 

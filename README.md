@@ -62,7 +62,7 @@ ECO revision's figures follow the table.
 | Power in the sustained workload | no limit set | 33.61 mW a lane group, 28.97 mW loop, 185.6 mW the whole top (TT) | R15 |
 | Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,597 / 7,736 (293,722 over all levels) synthesized, spares not counted | R15 |
 | ECO size | 250 cells added, moved or resized | 121 added, 0 moved, 0 resized (loop partition); none at the lane group and the top | R15 |
-| Carrier offset range | specification 6.9 | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) | model-check |
+| Carrier offset range | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) from a first burst (specification 6.9) | missed: a first burst meets 1.25 MHz at 16QAM and 0.25 MHz at 64QAM, and with F preset over the ring within 0.25 and 0.1 MHz, 45 and 35 MHz (sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples at 0.62 of the slicer scale, carrier 0.5 rad from acc at the start) | model-check |
 
 ## ECO revision
 
@@ -100,10 +100,15 @@ timing and skew across its hierarchy. It has not yet been rebuilt by a clean `ma
 with the other two revisions, so release 1.3 is not declared. Release 1.2 stays the signed-off
 release of the base and ECO revisions.
 
-Every level of the base and ECO revisions is signed off. The open list (signoff/pending) holds two rows
-of the project's own algorithm checks, the 0.5 and 1.0 GHz carrier offsets, which stay
-failing as a known limit of the group phase: they lie outside the offset range that the block
-tracks (doc/specification.rst, section 6.9).
+The open list (signoff/pending) holds eleven rows of the project's own algorithm checks. A
+first burst acquires only a small carrier offset and the block has no frequency acquisition
+aid, so first bursts miss the target edges of 75 and 60 MHz and the DR-5 offsets of 0.5 and
+1.0 GHz. With the frequency word preset over the ring, 3 of 96 bursts at the 16QAM edge and 11
+of 96 at the 64QAM edge still miss, and the farthest lane there lies 2.25 lane steps from the
+settled phase against 2.2. First bursts whose carrier starts 2.2 rad or more from acc = 0 can
+miss even without offset (10 of 96 at 16QAM and 20 of 96 at 64QAM with random start phases).
+The specification's section 6.9 gives the ranges that the block meets and the preset
+procedure.
 
 Weaknesses found and left:
 
