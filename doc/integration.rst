@@ -500,22 +500,31 @@ figure is an estimate.
 9. Open items
 =============
 
-Every level of the base and rounding revisions is signed off (R15). The frequency hold
-revision passed its whole runs on the working build (R17) and waits for a clean rebuild with
-the other two revisions before its release. Finding R5-1, the descriptor erratum, stays open
-on the base and rounding revisions. The items below stay open: they are the
-rows of signoff/pending, the project's own algorithm checks at carrier offsets outside the
-range that the block tracks (section 8), which is also what finding DR-5 of the design review
-leaves open. Finding R4-2, the top's clk insertion (section 4.2), also stays open, and every
-other finding passes (doc/design_review.rst).
+Every level of the base and rounding revisions is signed off (R19). The items below stay open.
+They are the rows of signoff/pending, all of them the project's own algorithm checks of the
+carrier offset range (section 8), which is also what finding DR-5 of the design review leaves
+open. Finding R4-2, the top's clk insertion (section 4.2), also stays open, and every other
+finding passes (doc/design_review.rst).
 
-==========================================  ==================================================
-Item                                        Figure and state
-==========================================  ==================================================
-algorithm_dr_5_symbol_errors_at_0_5_ghz     SER 0.019 in the second half of the burst (known
-                                            limit, section 8)
-algorithm_dr_5_symbol_errors_at_1_0_ghz     SER 0.405 in the second half of the burst
-==========================================  ==================================================
+==================================================  ==========================================
+Item                                                Figure
+==================================================  ==========================================
+algorithm_offset_range_edge_16qam                   0 of 96 first bursts at +-75 MHz meet the
+                                                    limit
+algorithm_offset_range_edge_64qam                   0 of 96 first bursts at +-60 MHz
+algorithm_offset_range_edge_16qam_f_preset          93 of 96 bursts with F preset
+algorithm_offset_range_edge_64qam_f_preset          85 of 96 bursts with F preset
+algorithm_offset_range_first_burst_16qam_random     86 of 96 first bursts at 0 MHz with random
+_phase                                              start phases
+algorithm_offset_range_first_burst_64qam_random     76 of 96
+_phase
+algorithm_offset_range_lane_spread                  2.25 lane steps against 2.2
+algorithm_dr_5_taps_converge_at_0_5_ghz             -10.3 dB crosstalk from a first burst
+algorithm_dr_5_taps_converge_at_1_0_ghz             -12.7 dB
+algorithm_dr_5_symbol_errors_at_0_5_ghz             SER 0.985 from a first burst, 0.404 with F
+                                                    preset
+algorithm_dr_5_symbol_errors_at_1_0_ghz             SER 0.977, 0.399 with F preset
+==================================================  ==========================================
 
 10. Hand-off files
 ==================
