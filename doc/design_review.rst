@@ -241,9 +241,9 @@ listed below.
        masks on every layer.
      - Spare clusters at every level, by the logic that loop changes touch, inputs tied, flops on
        their clock and a scan chain (specification, section 8.5; flow/spares.tcl).
-     - check-floorplan's spare checks on the R15 placements, and its bad case
+     - check-floorplan's spare checks on the R19 placements, and its bad case
        tests/cases/floorplan_bad/cpr_lane_group_spares; runs/r15_spares.rst
-     - passes (R15: 41, 36 and 13 clusters, 1.66, 1.55 and 1.43% of the cell area)
+     - passes (R19: 41, 36 and 13 clusters, 1.66, 1.54 and 1.43% of the cell area)
    * - R4-2
      - moderate
      - The top's clk insertion at SS was 303.4 to 353.3 ps in R14, about half the period, and
@@ -255,15 +255,16 @@ listed below.
        on both R14's and R15's layouts, and the top keeps its tree. A trunk built by the flow is
        left for a later release.
      - runs/r16_clock_insertion.rst, and the insertion of every level in the integration notes
-     - open (R15: 307.1 to 351.6 ps at SS, against about 300 ps)
+     - open (R19: the top's registers at 320.4 to 355.5 ps at SS in the flat timing, against
+       about 300 ps)
    * - R4-3
      - minor
      - Lane group 0's clk registers stood 18.4 ps after the top's at SS in R14, where the other
        lane groups lay within 4.8 ps.
      - Cause found: its leaf was driven by a BUFx8 on a 131 um branch, too late for any leaf
        size. R15's tree no longer has that branch, and sizing such drivers changed nothing on it.
-     - skew-check on the R15 layouts, runs/r16_clock_insertion.rst
-     - passes (R15: lane groups +6.0 to +12.1 ps on clk at SS, lane group 0 +8.8 ps)
+     - skew-check on the R19 layouts, runs/r16_clock_insertion.rst
+     - passes (R19: lane groups -8.3 to +3.1 ps on clk at SS, lane group 0 +3.1 ps)
    * - R4-4
      - minor
      - Port budgets counted from per-corner reference registers in the loop partition only, and
@@ -271,8 +272,9 @@ listed below.
      - References by corner at every level, chosen again on the estimated wires, SRAM clock pins
        left out as sign-off leaves out blocks; the lane group's repairs ahead of detailed
        routing keep 15 ps in hand on its ports (flow/open.tcl).
-     - each level's final timing against its sign-off slack, runs/r15_spares.rst
-     - passes (R15 sign-off and flow final timing: lane group +4.56 / +4.30 and +4.35 / +4.29 ps, loop partition +3.92 / +9.60 and +4.06 / +9.62 ps, top +38.80 / +1.71 and +38.58 / +1.65 ps)
+     - each level's final timing against its sign-off slack, runs/r15_spares.rst and
+       runs/r19_descriptor_rebuild.rst
+     - passes (R19 sign-off and flow final timing: lane group +6.18 / +5.37 and +5.76 / +5.36 ps, loop partition +4.88 / +8.73 and +5.08 / +8.71 ps, top +33.72 / +8.95 and +33.83 / +8.95 ps)
    * - R4-5
      - minor
      - The loop partition's own IR drop rose from 0.35 to 0.55% (VDD) in R14 with no stated
@@ -280,14 +282,14 @@ listed below.
      - Cause found: three clock buffers of 61 uW on one rail piece mid-way between M5 straps, in
        a tree with fewer, larger drivers. No change, since the drop lies inside the 1.5% share.
      - the R14 drop map, runs/r15_spares.rst
-     - passes (R15: 0.36% VDD and 0.43% VSS, 1.5% share)
+     - passes (R19: 0.350% VDD and 0.414% VSS, 1.5% share)
    * - R4-6
      - minor
      - The notes did not say what the sign-off command leaves out on this kit: DRC on a sample of
        windows, no antenna rules, LVS without device extraction, one set of RC rules, no glitch
        power, typical-only SRAM views, compare points left to random cycles, and the surviving
        mutants' arguments.
-     - The integration notes and the README state them per level, with the counts of R15 and
+     - The integration notes and the README state them per level, with the counts of R19 and
        the extra DRC draws made at the release.
      - doc/integration.rst, section 11
      - passes
@@ -311,16 +313,18 @@ listed below.
      - Cause found: the setup repair after the clock tree resizes the whole partition, and on
        R15's inputs (spare flops on the tree, references chosen again) it left about 2,300 more
        SLVT cells on met tap rotation paths, which the global routing repair did not give back.
-       The spare clusters did not push critical logic into SLVT. A metal-only change leaves the
-       share at 31.0%. A rebuild with power recovery after global routing is left for later.
+       The spare clusters did not push critical logic into SLVT. R19's rebuild came out at
+       27.5%. Power recovery after global routing is left for later.
      - runs/r18_slvt_share.rst (stage databases of R14 and R15, stage reruns with either
        revision's scripts)
-     - passes (31.0% of 32%); recovery not tried
+     - passes (R19: 27.5% of 32%); recovery not tried
 
 2. Status
 =========
 
 Every bench test above ran, and passed, in the sign-off command's whole runs of R07 at the RTL
-freeze (commit f29afc2), and the algorithm checks in the landing test at the same commit. The
+freeze (commit f29afc2), and again in those of R19 (commit 14fc5c5) with the descriptor steps
+of dr8_registers. The algorithm checks run in the landing test, where the eleven checks of the
+offset range and DR-5 fail as listed misses (signoff/pending). The
 sustained workload (``+case=workload``) measures the throughput and gives the activity for
 DR-9. Every bench test compares all outputs with the reference model in every cycle.
