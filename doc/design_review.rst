@@ -255,8 +255,8 @@ listed below.
        on both R14's and R15's layouts, and the top keeps its tree. A trunk built by the flow is
        left for a later release.
      - runs/r16_clock_insertion.rst, and the insertion of every level in the integration notes
-     - open (R19: the top's registers at 320.4 to 355.5 ps at SS in the flat timing, against
-       about 300 ps)
+     - open (R19: 280.4 to 334.2 ps at SS in the top's view, its middle about 7 ps above
+       300 ps; 320.4 to 355.5 ps at the top's registers in the flat timing)
    * - R4-3
      - minor
      - Lane group 0's clk registers stood 18.4 ps after the top's at SS in R14, where the other

@@ -21,12 +21,12 @@ rounding change (section 6).
 Every level carries clusters of spare cells, so that a later change of the loop can be made in
 metal and vias alone (section 7).
 
-Release 1.2 is commit 71410ab. The layout figures below are read from the routed layouts of
-run R15, which ``make signoff`` built from a clean checkout of commit 71410ab
+Release 1.3 is commit 14fc5c5. The layout figures below are read from the routed layouts of
+run R19, which ``make signoff`` built from a clean checkout of commit 14fc5c5
 (build/flow/LEVEL/final.def and LEVEL.lef, with LEVEL one of the three level names;
-runs/r15_spares.rst). The sign-off command's whole runs of R15 gave SIGNOFF PASS at every level
-of both revisions. The items of section 9 stay open. Each row that gives a sign-off figure
-names its run. Release 1.1 (commit 7651e1d, run R14) is the last release without spare cells.
+runs/r19_descriptor_rebuild.rst). The sign-off command's whole runs of R19 gave SIGNOFF PASS at
+every level of both revisions. The items of section 9 stay open. Each row that gives a sign-off
+figure names its run.
 
 2. Outline and pins
 ===================
@@ -35,8 +35,9 @@ names its run. Release 1.1 (commit 7651e1d, run R14) is the last release without
 -----------
 
 The outlines of the three levels and the places of the partitions in the top are given
-below (R15, DEF ``DIEAREA`` and the top's ``COMPONENTS``, unchanged since R12). Positions are
-the lower-left corners of the placed instances in top coordinates.
+below (R19, DEF ``DIEAREA`` and the ``COMPONENTS`` of the top's DEF,
+build/flow/cpr_top/final.def). Positions are the lower-left corners of the placed instances in
+top coordinates.
 
 ================  ===================  ==========  ====================  ===========
 Level, instance   Outline (um)         Area (um2)  Origin in top (um)    Orientation
@@ -46,24 +47,20 @@ u_lane_group_0    188.784 x 62.640     11,825      (12.096, 133.920)     R0
 u_lane_group_1    188.784 x 62.640     11,825      (209.520, 133.920)    R0
 u_lane_group_2    188.784 x 62.640     11,825      (12.096, 8.664)       MX
 u_lane_group_3    188.784 x 62.640     11,825      (209.520, 8.664)      MX
-u_loop            363.312 x 43.200     15,695      (23.328, 82.080)      R0
+u_loop            364.176 x 43.200     15,732      (22.896, 82.080)      R0
 ================  ===================  ==========  ====================  ===========
 
 The ingress and egress strips are 12.096 um wide, the north and south margins 8.64 and
 8.664 um. The channel between the two columns of lane groups and the one between the loop
 partition and the north row are 8.64 um wide, and the one between the loop partition and the
 south row is 10.776 um wide. The top uses M1 to M7, so M8 and above are free for the chip's
-routes over the block. The top's abstract (cpr_top.lef, section 9) has the same outline.
+routes over the block. The top's abstract (cpr_top.lef, section 10) has the same outline.
 
 2.2 Pins
 --------
 
-The pins were counted from each level's R14 DEF (the same counts as R08). R12 moved the
-``grant_`` pins to the north-west corner, and R14 the loop partition's clocks, resets and ring
-pins to x = 158.8 to 161.3 um of its north edge, over its clock trees' root buffers. R15 moved
-no pin, and the ``PINS`` sections of its three DEFs are those of R14.
-Every pin shape was moved to its placed location, assigned to the die edge that it touches and
-counted by its layer. The supply pins
+The pins were counted from each level's R19 DEF. Every pin shape was moved to its placed
+location, assigned to the die edge that it touches and counted by its layer. The supply pins
 are counted apart (section 3). The LEF of each partition lists the same number of pins as
 its DEF (699 and 1,607). The pins of the top are listed below.
 
@@ -99,6 +96,9 @@ cpr_loop          north  M5     831    groups 0 and 1 (``grad0_``, ``grad1_``, `
 cpr_loop          south  M5     774    groups 2 and 3
 ================  =====  =====  =====  =======================================================
 
+The loop partition's clock, reset and ring pins stand at x = 158.9 to 161.4 um of its north
+edge.
+
 3. Supply
 =========
 
@@ -107,7 +107,7 @@ cpr_loop          south  M5     774    groups 2 and 3
 
 The supply pins of the top are its vertical M7 straps, which run over the whole height of
 the die. The chip connects its own grid to every strap of each net from M8 or above. The
-straps of every level, read from the R15 DEFs (unchanged since R14) and from the top's grid
+straps of every level, read from the R19 DEFs and from the top's grid
 settings (flow/settings/cpr_top.tcl, ``GRID_STRAPS``), are given below.
 
 ================  =====  ==========  ==========  ===========  =====================================
@@ -136,16 +136,16 @@ out as 1.5% to the top and 1.5% to each partition (signoff/LEVEL.limits.toml,
 ``ir_drop_pct``). The sign-off analysis of a level takes its own supply pins as ideal
 sources, so the drop of the chip's grid down to the top's M7 straps is not part of the 3%.
 The analysis counts 2 mW for each SRAM and feeds each partition's current into the middle of
-each of its supply pins at the top. The shares and the figures of the whole runs of R15 are
+each of its supply pins at the top. The shares and the figures of the whole runs of R19 are
 given below.
 
 ================  =========  ============  ============
-Level             Limit      VDD, R15      VSS, R15
+Level             Limit      VDD, R19      VSS, R19
 ================  =========  ============  ============
-cpr_top           1.5%       0.998%        1.006%
+cpr_top           1.5%       0.998%        1.007%
 cpr_lane_group    1.5%       0.262%        0.304%
-cpr_loop          1.5%       0.362%        0.434%
-sum               3.0%       1.622%        1.744%
+cpr_loop          1.5%       0.350%        0.414%
+sum               3.0%       1.610%        1.724%
 ================  =========  ============  ============
 
 4. Clocks and resets
@@ -179,40 +179,41 @@ its periods (section 4.3).
 Each level is timed from its own clock pins, and its insertion delay from those pins to its
 registers is given below. The figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs (rising edge at 0 ps input transition, the first entry of each
-table) of the clk and ring_clk pins in the levels' Liberty views of the R15 layouts
+table) of the clk and ring_clk pins in the levels' Liberty views of the R19 layouts
 (build/flow/LEVEL/LEVEL_ss.lib, LEVEL_tt.lib and LEVEL_ff.lib, which ``make handoff`` gathers,
 section 10). The rounding change's loop partition views (build/eco/flow/cpr_loop/) give the
-same figures to within 0.2 ps.
+same figures to within 0.1 ps.
 
 ================  ==========  ===================  ===================  ===================
 Level             Clock       SS (ps)              TT (ps)              FF (ps)
 ================  ==========  ===================  ===================  ===================
 cpr_lane_group    clk         167.5 to 191.8       126.0 to 143.6       100.5 to 117.6
 cpr_lane_group    ring_clk    68.7 to 75.1         53.6 to 58.7         44.8 to 49.3
-cpr_loop          clk         170.8 to 193.5       127.6 to 145.8       103.3 to 119.1
-cpr_loop          ring_clk    41.1 to 44.9         31.2 to 34.1         25.6 to 28.0
-cpr_top           clk         307.1 to 351.6       229.2 to 265.7       184.9 to 218.8
-cpr_top           ring_clk    206.0 to 231.8       156.1 to 177.0       128.2 to 146.2
+cpr_loop          clk         166.3 to 203.8       122.5 to 148.8       97.8 to 120.5
+cpr_loop          ring_clk    41.9 to 46.5         31.9 to 35.6         26.2 to 29.5
+cpr_top           clk         280.4 to 334.2       216.6 to 249.6       173.9 to 209.0
+cpr_top           ring_clk    196.4 to 217.4       150.8 to 169.2       124.6 to 141.5
 ================  ==========  ===================  ===================  ===================
 
 The top balances the partitions' insertion delays against its own registers: after the
 tree is built, each partition's clock leaf is sized so that the pin's arrival plus the
 partition's own insertion meets the top's register mean. The leaf that drives each
 partition's clock pin stands by that pin, so that the partition's view, which times its clock
-from the pin, holds in the flat design. In the flat timing of the R15 layouts (``make skew-check``) the
-partitions' mean clock arrival at SS lies -6.5 to +12.1 ps from the top's registers on clk
-(loop partition -6.5 ps, lane groups +6.0 to +12.1 ps, lane group 0 +8.8 ps) and -3.2 to
-+12.3 ps on ring_clk, against a 25 ps balance limit. Every level's insertion lies inside its
+from the pin, holds in the flat design. In the flat timing of the R19 layouts
+(``make skew-check``) the partitions' mean clock arrival at SS lies -8.3 to +3.8 ps from the
+top's registers on clk (loop partition +3.8 ps, lane groups -8.3 to +3.1 ps) and +0.9 to
++12.8 ps on ring_clk, against a 25 ps balance limit. Every level's insertion lies inside its
 timing view, and every crossing between the levels meets its skew bound at SS and FF in both
-modes (runs/r15_spares.rst, runs/reports/flat_skew.txt).
+modes (runs/r19_descriptor_rebuild.rst, runs/reports/flat_skew.txt).
 
 The top's clk insertion stands above the about 300 ps at SS that the floorplan allows
-(specification, section 9.1). In R15 its view gives 307.1 to 351.6 ps at SS, so the middle of
-that range lies about 29 ps above it. The far lane group pins need 110 to 120 ps of trunk and a
-lane group's own tree adds about 185 ps, but the tree builder reaches the partition pins through
-four buffer levels where the floorplan needs two or three, and it delays the top's registers to
-the latest partition. No setting of the tree builder that was tried held on both R14's and
-R15's layouts, so the top keeps its tree (runs/r16_clock_insertion.rst).
+(specification, section 9.1). In R19 its view gives 280.4 to 334.2 ps at SS, whose middle lies
+about 7 ps above that, and in the flat timing the top's own registers see clk at 320.4 to
+355.5 ps. The far lane group pins need 110 to 120 ps of trunk and a lane group's own tree adds
+about 185 ps, but the tree builder chooses its own trunk to the partition pins (three buffer
+levels in R19) and delays the top's registers to the latest partition. No setting of the tree
+builder that was tried held from one layout to the next, so the top keeps its tree
+(runs/r16_clock_insertion.rst).
 
 4.3 Resets
 ----------
@@ -291,9 +292,9 @@ LOOP_CTRL after a ring reset    kept                                  kept, bit 
 Sources                         rtl/, model/, tb/, tests/cases/       the base with eco/rtl.patch,
                                                                       model.patch, tb.patch and
                                                                       cases.patch (``make eco-src``)
-Layout                          R15 routed databases, with the        the base with the scripted ECO stage
+Layout                          R19 routed databases, with the        the base with the scripted ECO stage
                                 spare cells of section 7              eco/rounding.tcl on the loop
-                                                                      partition: 121 cells added, none
+                                                                      partition: 119 cells added, none
                                                                       moved or resized; the lane group
                                                                       and the top's own layout unchanged
 ==============================  ====================================  =====================================
@@ -315,16 +316,17 @@ next load, so a burst in flight always keeps the rounding of its own load.
 
 The rounding change exists as the four patches of eco/, as the bench of the patched RTL
 (``make eco-bench``), and on the layout (``make eco-layout``). The scripted stage
-eco/rounding.tcl adds 121 cells of its own to the routed loop partition of the base
+eco/rounding.tcl adds 119 cells of its own to the routed loop partition of the base
 revision beside the loop control register and the rounding registers, joins the new flops to
 existing clock leaves and to an existing scan chain, and routes them incrementally. It leaves
 the spare cells in place, so the revision carries the spares of section 7 as well. ``make eco-equiv``
 proves the routed netlist equal to the patched RTL, and ``make eco-scan-shift`` shifts a
 pattern through every chain of the revised partition. The sign-off figures of both revisions
-are in the README (targets and results), and the whole runs of R15 in runs/r15_spares.rst.
+are in the README (targets and results), and the whole runs of R19 in
+runs/r19_descriptor_rebuild.rst.
 The revision's clock pins, pins, pin order, outline, clock tree and the placement of every
 base cell are those of the base (``[frozen]`` in signoff/cpr_loop_eco.toml), so the chip's
-floorplan and grid take either revision unchanged. In R15 the frozen check of the revision's
+floorplan and grid take either revision unchanged. In R19 the frozen check of the revision's
 whole runs passed every item: 7 of 7 at the loop partition, where one clock-tree change is
 allowed and none was found, and 29 of 29 at the lane group and at the top.
 
@@ -371,7 +373,7 @@ Clusters stand on a grid over each level's core (region ``grid``), and more of t
 the registers of the logic that a loop change touches. Those regions are found by register
 name: ``ring`` (``u_ring_node``), ``filter`` (``u_filter``), ``config`` (``u_config`` and
 ``u_regs``), ``burst`` (``u_burst``), and at the top ``control`` (``u_scheduler``,
-``u_registers``, ``u_pilot_gen`` and ``u_reset``). The spares of each level in R15 are given
+``u_registers``, ``u_pilot_gen`` and ``u_reset``). The spares of each level in R19 are given
 below, as the spare stage placed them (build/flow/LEVEL/reports/spares.txt) and as they stand in
 the final DEF.
 
@@ -380,7 +382,7 @@ Level             Clusters  Regions                      Cells   Spare flops  Ar
 ================  ========  ===========================  ======  ===========  ==========  ======
 cpr_lane_group    41        grid 40, ring 1              1,353   80 clk,      127.3       1.66% 
                                                                  2 ring_clk
-cpr_loop          36        grid 26, filter 3, config    1,188   68 clk,      111.8       1.55% 
+cpr_loop          36        grid 26, filter 3, config    1,188   68 clk,      111.8       1.54% 
                             3, burst 2, ring 2                   4 ring_clk
 cpr_top           13        grid 8, ring 2, control 3    429     22 clk,      40.4        1.43% 
                                                                  4 ring_clk
@@ -565,9 +567,9 @@ driving cells, so each arc counts only the level's own delay.
 11.1 Checks and their reach
 ---------------------------
 
-Every level of both revisions passed each sign-off check that applies to it in R15. On ASAP7
+Every level of both revisions passed each sign-off check that applies to it in R19. On ASAP7
 several of those checks are narrower than their names, because the kit has no DRC, LVS or
-antenna deck and only one set of extraction rules. What the R15 whole runs checked and what
+antenna deck and only one set of extraction rules. What the R19 whole runs checked and what
 they left out is listed below, read from each run's report (build/signoff/LEVEL/report.json)
 and the notes of its log. The ECO revision's runs check the same, and also hold each level to
 its base layout (``[frozen]``). Their figures are given where they differ.
@@ -577,15 +579,15 @@ its base layout (``[frozen]``). Their figures are given where they differ.
    :widths: 12 44 44
 
    * - Check
-     - Checked in R15
+     - Checked in R19
      - Left out
    * - DRC
      - The flow's deck on windows of 10 um: 36 of 133 in the lane group, 37 of 185 in
        the loop partition and 177 of 882 at the top (section 11.2). The GDS is first held to
        the database, cell by cell and wire by wire.
      - The other windows. Markers of the rules that stock ASAP7 blocks break too are counted
-       and not judged (12,828 markers in 9 rules, 17,635 in 11, 17,651 in the ECO loop
-       partition, and 74,096 in 15, 74,099 in the ECO top). The SRAMs have no layout and enter
+       and not judged (12,834 markers in 9 rules, 21,540 in 11, 21,542 in the ECO loop
+       partition, and 75,507 in 15, 75,508 in the ECO top). The SRAMs have no layout and enter
        as their LEF pins.
    * - LVS
      - Each cell's layout held to its library's, the metal and vias of the GDS traced to every
@@ -599,8 +601,8 @@ its base layout (``[frozen]``). Their figures are given where they differ.
      - SS with maximum RC and FF with minimum RC in both modes, TT for power and clock slew,
        5% derates and 10% on the SRAMs.
      - The kit has one set of RC rules, so the slow and the fast corner carry the same
-       extraction (64.87 pF of wire at both in the lane group, 79.06 pF in the loop partition
-       and 71.63 pF at the top). The SRAM paths are timed from typical views only and are
+       extraction (64.88 pF of wire at both in the lane group, 80.16 pF in the loop partition
+       and 69.57 pF at the top). The SRAM paths are timed from typical views only and are
        estimates. The top is timed through the partitions' Liberty views, not flat, which the
        project's flat timing covers.
    * - Power and IR drop
@@ -614,7 +616,7 @@ its base layout (``[frozen]``). Their figures are given where they differ.
        with the RTL (section 11.3).
      - Only the functional mode (``scan_en`` at 0) is compared, and the scan outputs are not,
        which the project's scan shift covers. The RTL comparison leaves 3,115 points of the
-       lane group and 2,207 of the loop partition to random cycles.
+       lane group and 2,204 of the loop partition to random cycles.
    * - Crossings
      - Each listed crossing has the structure of its scheme in the netlist.
      - Gray coding, pulse widths and data stability, which the bench covers. At the top, the
@@ -636,7 +638,7 @@ What differs from level to level is given below.
    :widths: 16 84
 
    * - Level
-     - Reach of its R15 run
+     - Reach of its R19 run
    * - cpr_lane_group
      - No macro. Tested as the four instances of the top's bench. DRC on 36 of 133 windows,
        3,115 RTL points on random cycles, five surviving mutants. The ECO run reads the base
@@ -645,10 +647,10 @@ What differs from level to level is given below.
    * - cpr_loop
      - The four SRAMs are black boxes in DRC and LVS, are timed from typical views and count
        2 mW each in power and IR drop. The unread beat flags and quadrant tags of groups 1 to
-       3 (15 input bits) are listed. DRC on 37 of 185 windows, 2,207 RTL points on
-       random cycles, two surviving mutants. The ECO run adds 121 cells, keeps 7 of 7 frozen
-       items (one clock-tree change allowed, none made), leaves 2,205 points to random cycles
-       and counts 17,651 stock DRC markers.
+       3 (15 input bits) are listed. DRC on 37 of 185 windows, 2,204 RTL points on
+       random cycles, two surviving mutants. The ECO run adds 119 cells, keeps 7 of 7 frozen
+       items (one clock-tree change allowed, none made), leaves 2,202 points to random cycles
+       and counts 21,542 stock DRC markers.
    * - cpr_top
      - Timed through the partitions' Liberty views, not flat. LVS traces the partitions to their
        pins only, crossings inside them are not searched, and their power is taken from their
@@ -664,26 +666,25 @@ The kit has no sign-off DRC deck, so the sign-off command runs the flow's deck o
 windows of 10 um, each cut from the GDS with the shapes around it. On a die of more than 36
 windows it checks 36 of them or a fifth, whichever is more (``signoff help decks``). The draw
 favours windows that hold more signal wire (the command's source,
-/opt/signoff/signoff/asap7.py), so R15's windows are not R14's. The draws of R15 are given
-below. The check time runs from the first window's start to the last window's end, with four
-windows at a time.
+/opt/signoff/signoff/asap7.py), so each new layout draws windows of its own. The draws of R19
+are given below. The check time runs from the first window's start to the last window's end,
+with four windows at a time.
 
 ================  ====================  ===========  =======  ======  ===========
-Level             Die (um)              Windows      Checked  Share   Check, R15
+Level             Die (um)              Windows      Checked  Share   Check, R19
 ================  ====================  ===========  =======  ======  ===========
-cpr_lane_group    188.784 x 62.640      19 x 7       36       27%     31.1 min
-cpr_loop          363.312 x 43.200      37 x 5       37       20%     31.5 min
-cpr_top           410.400 x 205.200     42 x 21      177      20%     44.1 min
+cpr_lane_group    188.784 x 62.640      19 x 7       36       27%     25.7 min
+cpr_loop          364.176 x 43.200      37 x 5       37       20%     23.9 min
+cpr_top           410.400 x 205.200     42 x 21      177      20%     34.2 min
 ================  ====================  ===========  =======  ======  ===========
 
 Each ECO run drew the same windows as its base run, which was confirmed by comparing the places
-of the window files. With two whole runs side by side in R15 and the extra draws below beside
-them, a window took 204 s on average in the lane group's run, 201 s in the loop partition's and
-59 s in the top's. The top's GDS holds the partitions' layouts, and 75 of its windows fall on
-them (52 on the lane groups and 23 on the loop partition, each window taken by its centre).
-Counted together with those, R15 checked 53% of the lane group's area (27% in its own run, the
-windows on all four copies counted), 28% of the loop partition's (20%) and 45% of the top's own
-area outside the partitions.
+of the window files. With two whole runs side by side in R19, a window took 168 s on average in
+the lane group's run, 152 s in the loop partition's and 45 s in the top's. The top's GDS holds
+the partitions' layouts, and 75 of its windows fall on them (53 on the lane groups and 22 on the
+loop partition, each window taken by its centre). Counted together with those, R19 checked 48%
+of the lane group's area (27% in its own run, the windows on all four copies counted), 28% of
+the loop partition's (20%) and 45% of the top's own area outside the partitions.
 
 No key of signoff/LEVEL.toml sets the number of windows or chooses them. The settings list
 (``signoff help settings``) has none, and the number follows the rule above. The option
@@ -695,32 +696,33 @@ of the lane group's deck on another draw is
    signoff run signoff/cpr_lane_group.toml --only drc --seed 1 -j 4 \
      --out build/signoff/cpr_lane_group.drc_seed1
 
-The verdict of any ``--only`` run is SIGNOFF PARTIAL. Such draws were run on the R15 layouts
-beside the whole runs, two of each partition (seeds 1 and 2, two windows at a time) and one of
-the top (seed 1, three windows at a time). Every drc check of those draws passed with 0
-violations. The draws are given below. A new window is one that neither the whole run nor an
-earlier draw had checked.
+The verdict of any ``--only`` run is SIGNOFF PARTIAL. Such draws were run on the R19 layouts
+after the whole runs, two of each partition (seeds 1 and 2) and one of the top (seed 1), side
+by side with four windows at a time each. Every drc check of the partitions' draws passed with
+0 violations. The top's draw is not finished. The draws are given below. A new window is one
+that neither the whole run nor an earlier draw had checked.
 
-================  ====  =======  ===  ==================  ========
-Level             Seed  Windows  New  Stock markers       Check
-================  ====  =======  ===  ==================  ========
-cpr_lane_group    1     36       29   12,723 in 9 rules   18.8 min
-cpr_lane_group    2     36       18   12,464 in 9 rules   19.0 min
-cpr_loop          1     37       24   16,456 in 11 rules  18.8 min
-cpr_loop          2     37       19   16,590 in 11 rules  18.9 min
-cpr_top           1     177      101  72,721 in 15 rules  49.7 min
-================  ====  =======  ===  ==================  ========
+================  ====  =======  ============  ==================  ========
+Level             Seed  Windows  New           Stock markers       Check
+================  ====  =======  ============  ==================  ========
+cpr_lane_group    1     36       29            12,723 in 9 rules   8.5 min
+cpr_lane_group    2     36       18            12,462 in 9 rules   8.4 min
+cpr_loop          1     37       26            20,862 in 11 rules  8.4 min
+cpr_loop          2     37       18            20,216 in 11 rules  8.1 min
+cpr_top           1     177      not finished
+================  ====  =======  ============  ==================  ========
 
-With the whole runs' windows, 83 of the lane group's 133 windows, 80 of the loop partition's
-185 and 278 of the top's 882 have now been checked. The command has no way to ask for every
-window, so full coverage takes repeated draws, each at the cost of one such run.
+With the whole runs' windows, 83 of the lane group's 133 windows and 81 of the loop
+partition's 185 have now been checked, and at the top only the whole run's 177 of 882. The
+command has no way to ask for every window, so full coverage takes repeated draws, each at the
+cost of one such run.
 
 11.3 Equivalence with the RTL
 -----------------------------
 
 The rtl check compares the final netlist with the RTL point by point (outputs, each
 register's next state, clock and reset, and the macros' inputs). Where its proof does not
-close, the points rest on 64 random runs of 20,000 cycles. The R15 figures are given below.
+close, the points rest on 64 random runs of 20,000 cycles. The R19 figures are given below.
 
 ================  ========  ========  ========  ==================================================
 Level             Points    Proved    Random    Points left to random runs
@@ -728,9 +730,10 @@ Level             Points    Proved    Random    Points left to random runs
 cpr_lane_group    18,900    15,785    3,115     the lanes' product and sum registers in the
                                                 gradient (1,244), butterfly (1,185) and
                                                 de-rotation (460), and the group sums (226)
-cpr_loop          19,494    17,287    2,207     tap rotation registers (2,176), group phase sine
-                                                and cosine (30), one bit of ``u_regs.rdata_q``
-cpr_loop, ECO     19,497    17,292    2,205     as the base, with 28 in the group phase
+cpr_loop          19,491    17,287    2,204     tap rotation registers (2,177), group phase sine
+                                                and cosine (26), one bit of ``u_regs.rdata_q``
+cpr_loop, ECO     19,494    17,292    2,202     as the base, with 2,176 in the tap rotation and
+                                                25 in the group phase
 cpr_top           13,016    13,016    0         the partitions' inputs compared at their pins
 ================  ========  ========  ========  ==================================================
 
@@ -740,9 +743,10 @@ and give the base figures.
 
 The project's own proof (tools/equiv.mk, ``make equiv``; tools/eco.mk, ``make eco-equiv`` for
 the ECO loop partition) compares each level's routed netlist with the RTL as a whole, with
-registers free rather than paired by name. In R15 its checker accepted a complete proof at all three levels, in the clean run, and
-for the ECO loop partition in the landing checks of commit 71410ab, so it also covers the
-points that the rtl check left to random runs. Like the sign-off command, it holds
+registers free rather than paired by name. In R19 its checker accepted a complete proof at all
+three levels in the clean run, and for the ECO loop partition on the same build (``make
+eco-equiv``, which ``make signoff`` does not run), so it also covers the points that the rtl
+check left to random runs. Like the sign-off command, it holds
 ``scan_en`` at 0 and leaves the scan outputs out. It treats the partitions at the top (five
 instances) and the SRAMs of the loop partition (four) as boxes compared at their pins, does not
 look for glitches on clocks and resets, and lets the RTL start in whatever state matches. Scan
@@ -753,7 +757,7 @@ unknown state by the four-state simulation.
 ----------------------
 
 The mutants check draws 30 mutants over all modules and 20 more in control logic, and the
-bench must catch 26 and 14 of them. The counts of R15 are given below. The ECO runs left the
+bench must catch 26 and 14 of them. The counts of R19 are given below. The ECO runs left the
 same survivors, at the same lines of the patched sources.
 
 ================  ======================  ======================  =================================
@@ -787,14 +791,14 @@ cpr_top           105   rtl/cpr_ring_node.sv:81         ``u_lane_group_3``'s nod
                                                         state, not only in ``NODE_IDLE``
 ================  ====  ==============================  ==================================================
 
-The RTL is that of R14 and of the RTL freeze, and each survivor's argument, from
-runs/r07_signoff.rst (section 5) and runs/r05_mutants.rst, was checked against it again for
-this release and holds. None of them can change a port of the top while the chip keeps the
-interface's rules, and the bench sees only the top's ports, so no test was added. Lane group
-0, 11 and 97 are real changes at the lane group's own ports that the loop partition does not
-read. Lane group 28 and top 105 rest on two rules of the interface that the chip must keep:
-``ring_rst_n`` low for at least 5 ``ring_clk`` periods (section 7.3 of the interface document)
-and one ring packet outstanding (section 5.1).
+The RTL differs from that of the RTL freeze only in the descriptor store's register block
+(rtl/cpr_loop_regs.sv), which lies outside the logic of every survivor, and the arguments below
+are those of runs/r07_signoff.rst (section 5) and runs/r05_mutants.rst. None of them can change
+a port of the top while the chip keeps the interface's rules, and the bench sees only the top's
+ports, so no test was added. Lane group 0, 11 and 97 are real changes at the lane group's own
+ports that the loop partition does not read. Lane group 28 and top 105 rest on two rules of
+the interface that the chip must keep: ``ring_rst_n`` low for at least 5 ``ring_clk`` periods
+(section 7.3 of the interface document) and one ring packet outstanding (section 5.1).
 
 - Lane group 0 and 11. After a core reset the wrong tag reaches ``grad_quad`` for one cycle, in
   the pipeline slot whose beat flags the same reset cleared. The loop partition reads group 0's
