@@ -698,8 +698,8 @@ of the lane group's deck on another draw is
 
 The verdict of any ``--only`` run is SIGNOFF PARTIAL. Such draws were run on the R19 layouts
 after the whole runs, two of each partition (seeds 1 and 2) and one of the top (seed 1), side
-by side with four windows at a time each. Every drc check of the partitions' draws passed with
-0 violations. The top's draw is not finished. The draws are given below. A new window is one
+by side with four windows at a time each. Every drc check of those draws passed with 0
+violations. The draws are given below. A new window is one
 that neither the whole run nor an earlier draw had checked.
 
 ================  ====  =======  ============  ==================  ========
@@ -709,11 +709,11 @@ cpr_lane_group    1     36       29            12,723 in 9 rules   8.5 min
 cpr_lane_group    2     36       18            12,462 in 9 rules   8.4 min
 cpr_loop          1     37       26            20,862 in 11 rules  8.4 min
 cpr_loop          2     37       18            20,216 in 11 rules  8.1 min
-cpr_top           1     177      not finished
+cpr_top           1     177      104           74,564 in 15 rules  24.6 min
 ================  ====  =======  ============  ==================  ========
 
 With the whole runs' windows, 83 of the lane group's 133 windows and 81 of the loop
-partition's 185 have now been checked, and at the top only the whole run's 177 of 882. The
+partition's 185 have now been checked, and 281 of the top's 882. The
 command has no way to ask for every window, so full coverage takes repeated draws, each at the
 cost of one such run.
 

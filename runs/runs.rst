@@ -541,6 +541,36 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      -
      -
      - r18_slvt_share.rst
+   * - R19
+     - cpr_loop, both revisions
+     - clean make signoff at 39b6e86, stopped after the layouts; routed repair and final timing
+     - -5.63 (repair stage), -4.90 (rounding revision, final)
+     - -7.88
+     - +9.16
+     -
+     - 0
+     -
+     - r19_descriptor_rebuild.rst
+   * - R19
+     - every level, both revisions
+     - clean make signoff at 14fc5c5 (repair rounds), six whole runs
+     - +4.87 (cpr_loop_eco)
+     - 0
+     - +5.37 (cpr_lane_group)
+     -
+     - 0
+     -
+     - r19_descriptor_rebuild.rst
+   * - R20
+     - model
+     - algorithm checks from a first burst and with F preset; make model-check
+     -
+     -
+     -
+     -
+     -
+     -
+     - r20_offset_acquisition.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.
