@@ -262,8 +262,8 @@ edge comes h+1 ring periods after the end of ring cycle k (16 ns for lane group 
 The same cycle holds for every register of the top and the lane groups. The loop partition's
 registers act one cycle later (c+3 or c+4), because its register block first registers the
 request, and a row, descriptor or STATE_VALID access waits one cycle more for each load or
-write-back cycle that it meets. GRANT_DROPS and BURSTS count a grant accepted in cycle c in
-cycle c+1, and CORRECTIONS counts a correction in the cycle of its update.
+write-back cycle that it meets. GRANT_DROPS and BURSTS count a grant accepted in cycle t in
+cycle t+1, and CORRECTIONS counts a correction in the cycle of its update.
 
 LOOP_CTRL holds the fields below. Bit 2 is reserved in the base revision and carries the
 rounding mode after the rounding change.
