@@ -67,7 +67,7 @@ listed below.
      - dr5_offsets (the bench case starts at the carrier's phase and offset), and
        check_algorithm.py from a first burst and with F preset over the ring
      - with F preset (acc 0) the taps converge at 0.5 and 1 GHz (-36.2 and -39.0 dB). A first
-       burst acquires only a small offset and meets the SER limit up to 1.25 MHz at 16QAM and
+       burst acquires only a small offset and meets the SER limit up to 1.2 MHz at 16QAM and
        0.25 MHz at 64QAM (specification, section 6.9), so from a first burst the taps
        converge at 0 GHz only (-10.3 and -12.7 dB at 0.5 and 1 GHz, listed). Symbol errors at
        0.5 and 1 GHz remain (listed)

@@ -474,18 +474,22 @@ STATE_B_HI 0x00004000), acc = 0 to STATE_C_LO and the frequency word
 write-back carries the state on to the next burst.
 
 The ranges met from a first burst and with that preset are given below (``make model-check``,
-specification section 6.9). They are measured with descriptor sp 2, si 5, mu_p 2, mu_d 8,
-err_mode 0, samples at 0.62 of the slicer scale and the carrier 0.5 rad from acc at the start
-of each burst.
+specification section 6.9). All 480 bursts of the check meet the limit at each range. They are
+measured with descriptor sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples at 0.62 of the slicer
+scale and the carrier 0.5 rad from acc at the start of each burst.
 
 =========  ===============  ===============================  ==================
 Format     Es/N0            Start of the first burst         Carrier offset
 =========  ===============  ===============================  ==================
-16QAM      24 dB            state-valid 0                    +-1.25 MHz
+16QAM      24 dB            state-valid 0                    +-1.2 MHz
 64QAM      30 dB            state-valid 0                    +-0.25 MHz
-16QAM      24 dB            preset, F within 0.25 MHz        +-45 MHz
-64QAM      30 dB            preset, F within 0.1 MHz         +-35 MHz
+16QAM      24 dB            preset, F within 0.25 MHz        +-27.5 MHz
+64QAM      30 dB            preset, F within 0.1 MHz         +-20 MHz
 =========  ===============  ===============================  ==================
+
+Beyond these ranges one or two bursts in a hundred miss: with F preset, 476 of 480 meet the
+limit at +-45 MHz (16QAM) and 470 of 480 at +-35 MHz (64QAM), and every burst that misses has
+an offset of the opposite sign to its carrier's start phase (runs/r21_offset_ranges.rst).
 
 With the carrier's start phase at random, 10 of 96 first bursts at 16QAM and 20 of 96 at 64QAM
 miss the limit even without offset, most of them starting 2.2 to 3.0 rad from acc

@@ -501,25 +501,30 @@ writes are as follows.
 5. STATE_VALID is written with 1.
 
 The ranges met from a first burst and with this preset are given below. Each is the largest
-offset tried at which all 96 bursts of the edge trains meet the limit, and the last column
-gives the nearest setting tried that misses. The edge trains of ``model/check_algorithm.py``
-hold bursts at plus and minus the offset with the pilots in each lane position of a group,
-descriptor sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples at 0.62 of the slicer scale,
-polarization turned by 0.3 rad with 0.4 rad of phase, and the carrier 0.5 rad from acc at the
-start of each burst. ``make model-check`` checks the ranges met, and
-``check_algorithm.py --edges`` with ``--preset-error`` gave the settings that miss
-(runs/r20_offset_acquisition.rst).
+offset tried at which all 480 bursts of 60 edge trains meet the limit, and the last column
+gives the nearest settings tried that miss, with the bursts of 480 that meet them. The edge
+trains of ``model/check_algorithm.py`` hold bursts at plus and minus the offset with the pilots
+in each lane position of a group, descriptor sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples
+at 0.62 of the slicer scale, polarization turned by 0.3 rad with 0.4 rad of phase, and the
+carrier 0.5 rad from acc at the start of each burst. With F preset, every burst of the edge
+trains that misses at the settings tried, the target edges included, has an offset of the
+opposite sign to its carrier's start phase (minus the offset, carrier at +0.5 rad).
+``make model-check`` checks the ranges met over the 480 bursts, and ``check_algorithm.py
+--edges`` with ``--preset-error`` and ``--trains 60`` gave the settings that miss
+(runs/r21_offset_ranges.rst).
 
-=========  ======  ==========================  ==========  ====================================
-Format     SNR     Start of the first burst    Range met   Nearest setting that misses
-=========  ======  ==========================  ==========  ====================================
-16QAM      24 dB   state-valid 0               +-1.25 MHz  +-1.5 MHz, 94 of 96 bursts meet it
-64QAM      30 dB   state-valid 0               +-0.25 MHz  +-0.4 MHz, 95 of 96
-16QAM      24 dB   preset, F within 0.25 MHz   +-45 MHz    +-50 MHz with F exact, 95 of 96;
-                                                           F 0.5 MHz off at +-45 MHz, 94 of 96
-64QAM      30 dB   preset, F within 0.1 MHz    +-35 MHz    +-40 MHz with F exact, 94 of 96;
-                                                           F 0.15 MHz off at +-35 MHz, 93 of 96
-=========  ======  ==========================  ==========  ====================================
+=========  ======  ==========================  ===========  ===================================
+Format     SNR     Start of the first burst    Range met    Nearest settings that miss
+=========  ======  ==========================  ===========  ===================================
+16QAM      24 dB   state-valid 0               +-1.2 MHz    +-1.25 MHz, 479 of 480
+64QAM      30 dB   state-valid 0               +-0.25 MHz   +-0.3 MHz, 479 of 480
+16QAM      24 dB   preset, F within 0.25 MHz   +-27.5 MHz   +-30 MHz, 479 of 480;
+                                                            +-45 MHz, 476 of 480
+64QAM      30 dB   preset, F within 0.1 MHz    +-20 MHz     +-22.5 MHz, 478 of 480;
+                                                            +-35 MHz, 470 of 480;
+                                                            F 0.15 MHz off at +-20 MHz, 479 of
+                                                            480
+=========  ======  ==========================  ===========  ===================================
 
 At the target edges no first burst of the 96 meets the limit in either format. With F preset
 at the exact offset and acc = 0, 93 of 96 bursts meet it at 16QAM and 85 of 96 at 64QAM
@@ -532,9 +537,9 @@ With the start phase of each burst drawn at random, first bursts miss the limit 
 offset, 10 of 96 at 16QAM and 20 of 96 at 64QAM. Nine of the ten 16QAM misses start 2.2 to
 2.6 rad from acc in either direction, and the 64QAM misses start 2.2 to 3.0 or 0.8 to 1.1 rad
 from it (``make model-check``, checks offset range first burst with random phase, listed in
-signoff/pending). At the preset edges with F
-0.1 MHz off, 75 of 96 bursts meet the limit at 16QAM and 81 of 96 at 64QAM
-(``check_algorithm.py --edges 45 35 --preset-error 0.1 --random-phase 1``).
+signoff/pending). At the preset ranges with F 0.1 MHz off, 400 of 480 bursts meet the limit
+at 16QAM and 404 of 480 at 64QAM (``check_algorithm.py --edges 27.5 20 --preset-error 0.1
+--random-phase 1 --trains 60``).
 
 The DR-5 runs at 0.5 and 1 GHz (16QAM at 24 dB, with the descriptor, sample level and start
 phase of the edge trains) lie beyond every range. From a first burst their taps end at -10.3

@@ -273,14 +273,17 @@ def lane_errors(case, index):
 # name, target edge and Es/N0 of each modulation, derived in specification 6.9
 OFFSET_EDGES = {0: ("16QAM", 75e6, 24.0), 1: ("64QAM", 60e6, 30.0)}
 
-# ranges met from a first burst, and from a frequency word preset within the tolerance
-FIRST_BURST_EDGES = {0: 1.25e6, 1: 0.25e6}
-PRESET_EDGES = {0: 45e6, 1: 35e6}
+# ranges met by every burst of the range trains from a first burst, and from a frequency word
+# preset within the tolerance
+FIRST_BURST_EDGES = {0: 1.2e6, 1: 0.25e6}
+PRESET_EDGES = {0: 27.5e6, 1: 20e6}
 PRESET_TOLERANCE = {0: 0.25e6, 1: 0.1e6}
 FAR_LANE_LIMIT = 2.2
 RANDOM_PHASE_SEED = 1
 EDGE_START_LANES = (0, 5, 10, 15)
 EDGE_TRAINS = 12
+# trains behind each range met: 480 bursts, enough to see a miss rate of about 1%
+RANGE_TRAINS = 60
 
 
 def offset_edge_case(modulation, offset, snr_db, train, preset_error=None, phases=None):
@@ -324,17 +327,18 @@ def lane_phases(case, index):
     return phases
 
 
-def edge_trains(modulation, offset, preset_error=None, phase_seed=None):
-    """Figures of the edge trains at one offset, and the lane spread of each burst that meets
-    the limit. A preset error takes each sign on half of the trains. With a phase seed the
-    carrier of each burst starts at a random phase."""
+def edge_trains(modulation, offset, preset_error=None, phase_seed=None, trains=EDGE_TRAINS):
+    """Figures of edge trains 0 to trains - 1 at one offset, and the lane spread of each burst
+    that meets the limit. A preset error takes each sign on half of the trains. With a phase
+    seed the carrier of each burst starts at a random phase."""
     name, _, snr_db = OFFSET_EDGES[modulation]
     misses = 0
+    missed_signs = {1: 0, -1: 0}
     settled = 0
     worst = (0.0, "no errors")
     far_lanes = []
     missed_phases = []
-    for train in range(EDGE_TRAINS):
+    for train in range(trains):
         error = None if preset_error is None else preset_error * (1 - 2 * (train & 1))
         phases = None
         if phase_seed is not None:
@@ -347,6 +351,8 @@ def edge_trains(modulation, offset, preset_error=None, phase_seed=None):
             half = len(errors) // 2
             late = rate(errors[half:])
             misses += late > SER_LIMIT
+            if late > SER_LIMIT:
+                missed_signs[1 if plan.channel.frequency >= 0 else -1] += 1
             if late > SER_LIMIT and phases is not None:
                 missed_phases.append(round(float(phases[index]), 1))
             early = np.flatnonzero(errors[:half])
@@ -360,12 +366,15 @@ def edge_trains(modulation, offset, preset_error=None, phase_seed=None):
                 step = 2 * math.pi * abs(frequency) / BAUD
                 far = max(abs(phase) for phase in lane_phases(case, index))
                 far_lanes.append((far / step, far, f"{name} {where}"))
-    bursts = EDGE_TRAINS * 2 * len(EDGE_START_LANES)
+    bursts = trains * 2 * len(EDGE_START_LANES)
     figures = (f"{bursts - misses} of {bursts} bursts at +-{offset / 1e6:.2f} MHz and {snr_db:.0f} dB "
                f"meet the limit, worst SER second half {worst[0]:.5f} ({worst[1]}), last error of "
                f"the first half at data symbol {settled} of {half}")
     if phase_seed is not None:
         figures += f", carrier phases at random, those of the misses {sorted(missed_phases)} rad"
+    elif misses:
+        figures += (f", misses at +{offset / 1e6:.2f} MHz {missed_signs[1]} and at "
+                    f"-{offset / 1e6:.2f} MHz {missed_signs[-1]} with the carrier at +0.5 rad")
     return misses == 0, figures, far_lanes
 
 
@@ -375,25 +384,28 @@ def preset_figures(error):
     return f"F preset {error / 1e6:.2f} MHz above and below the offset, acc 0"
 
 
-def check_offset_range(report, edges=None, preset_error=0.0, phase_seed=None):
+def check_offset_range(report, edges=None, preset_error=0.0, phase_seed=None, trains=EDGE_TRAINS):
     """First bursts and ONUs preset to preset_error off the offset, at the stated edges or at
-    edges (Hz by modulation); at the stated edges also the ranges met."""
+    edges (Hz by modulation) over edge trains 0 to trains - 1; at the stated edges also the
+    ranges met, over the range trains."""
     far_lanes = []
     for modulation, (name, edge, _) in OFFSET_EDGES.items():
         offset = edge if edges is None else edges[modulation]
-        passed, figures, _ = edge_trains(modulation, offset, None, phase_seed)
+        passed, figures, _ = edge_trains(modulation, offset, None, phase_seed, trains)
         report.check(f"offset range edge {name}", passed, f"first bursts, {figures}")
-        passed, figures, spread = edge_trains(modulation, offset, preset_error, phase_seed)
+        passed, figures, spread = edge_trains(modulation, offset, preset_error, phase_seed, trains)
         report.check(f"offset range edge {name}, F preset", passed,
                      f"{preset_figures(preset_error)}, {figures}")
         far_lanes += spread
         if edges is not None:
             continue
 
-        passed, figures, _ = edge_trains(modulation, FIRST_BURST_EDGES[modulation])
+        passed, figures, _ = edge_trains(modulation, FIRST_BURST_EDGES[modulation],
+                                         trains=RANGE_TRAINS)
         report.check(f"offset range first burst {name}", passed, f"first bursts, {figures}")
         error = PRESET_TOLERANCE[modulation]
-        passed, figures, _ = edge_trains(modulation, PRESET_EDGES[modulation], error)
+        passed, figures, _ = edge_trains(modulation, PRESET_EDGES[modulation], error,
+                                         trains=RANGE_TRAINS)
         report.check(f"offset range preset {name}", passed, f"{preset_figures(error)}, {figures}")
 
         # A first burst's carrier phase is unknown, so it starts anywhere against acc 0.
@@ -490,6 +502,8 @@ def main():
                         help="with --edges, error of the preset frequency word")
     parser.add_argument("--random-phase", type=int, metavar="SEED",
                         help="with --edges, start each burst's carrier at a random phase")
+    parser.add_argument("--trains", type=int, default=EDGE_TRAINS,
+                        help="with --edges, the number of edge trains (8 bursts each)")
     arguments = parser.parse_args()
 
     report = Report()
@@ -502,7 +516,8 @@ def main():
         check_rounding(report)
     else:
         edges = {modulation: 1e6 * offset for modulation, offset in enumerate(arguments.edges)}
-        check_offset_range(report, edges, 1e6 * arguments.preset_error, arguments.random_phase)
+        check_offset_range(report, edges, 1e6 * arguments.preset_error, arguments.random_phase,
+                           arguments.trains)
     report.close()
     return FAILED if report.failures else 0
 

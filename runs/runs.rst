@@ -571,6 +571,16 @@ counts the flow router's markers (the sign-off routing check of the same tops pa
      -
      -
      - r20_offset_acquisition.rst
+   * - R21
+     - model
+     - offset ranges over 480 bursts; check_algorithm.py --edges --trains 60 and make model-check
+     -
+     -
+     -
+     -
+     -
+     -
+     - r21_offset_ranges.rst
 
 Areas are the placed standard-cell and macro area inside the level's core. The top's figure
 counts the five partition instances as macros.

@@ -62,7 +62,7 @@ ECO revision's figures follow the table.
 | Power in the sustained workload | no limit set | 33.62 mW a lane group, 28.50 mW loop, 184.7 mW the whole top (TT) | R19 |
 | Cells | 130,000 / 60,000 / 40,000 (sign-off ceiling) | 58,455 / 52,599 / 7,736 (294,155 over all levels) synthesized, spares not counted | R19 |
 | ECO size | 250 cells added, moved or resized | 119 added, 0 moved, 0 resized (loop partition); none at the lane group and the top | R19 |
-| Carrier offset range | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) from a first burst (specification 6.9) | missed: a first burst meets 1.25 MHz at 16QAM and 0.25 MHz at 64QAM, and with F preset over the ring within 0.25 and 0.1 MHz, 45 and 35 MHz (sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples at 0.62 of the slicer scale, carrier 0.5 rad from acc at the start) | model-check |
+| Carrier offset range | 75 MHz at 16QAM (24 dB), 60 MHz at 64QAM (30 dB) from a first burst (specification 6.9) | missed: a first burst meets 1.2 MHz at 16QAM and 0.25 MHz at 64QAM, and with F preset over the ring within 0.25 and 0.1 MHz, 27.5 and 20 MHz, each met by all 480 bursts of the check; with F preset, 476 of 480 bursts meet at 45 MHz (16QAM) and 470 of 480 at 35 MHz (64QAM), the misses having offset and carrier start phase of opposite signs (sp 2, si 5, mu_p 2, mu_d 8, err_mode 0, samples at 0.62 of the slicer scale, carrier 0.5 rad from acc at the start) | model-check, R21 |
 
 ## ECO revision
 
@@ -129,7 +129,7 @@ Weaknesses found and left:
 - The loop partition's clock buffers stand where the tree builder put them, some mid-way
   between supply straps; its drop is 0.350% (VDD) against a 1.5% share.
 
-The run records are runs/r09_closure.rst to runs/r20_offset_acquisition.rst, and the review
+The run records are runs/r09_closure.rst to runs/r21_offset_ranges.rst, and the review
 findings with their state are in doc/design_review.rst (R4-1 to R4-6 added by the review of
 release 1.1, R5-1 and R5-2 by the review of release 1.2; R4-2 open).
 
@@ -137,9 +137,9 @@ release 1.1, R5-1 and R5-2 by the review of release 1.2; R4-2 open).
 is the one RTL change since. **Netlist freeze** of the base revision is declared at commit
 14fc5c5 (R19) for every level. The ECO revision starts from these. **Release 1.3** is declared
 at commit 14fc5c5, whose clean `make signoff` (R19) gave what this README states. The commits
-after it change the algorithm checks and their target (runs/r20_offset_acquisition.rst), the
-documents, the report excerpts, the pictures and runs/signoff.csv as that run wrote it, and
-nothing that the layouts or the whole runs read. Release 1.2 (commit 71410ab, R15) stored and
+after it change the algorithm checks and their target (runs/r20_offset_acquisition.rst and
+runs/r21_offset_ranges.rst), the documents, the report excerpts, the pictures and
+runs/signoff.csv as that run wrote it, and nothing that the layouts or the whole runs read. Release 1.2 (commit 71410ab, R15) stored and
 returned DESC bits 31:30 and is superseded, as are release 1.1 (commit 7651e1d, R14), the last
 without spare cells, and release 1.0 (commit 958be03, R13).
 
